@@ -1,0 +1,159 @@
+Irvine-TVSR design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it. The review worked from the plan
+and the requirements only. It worked concrete cases through the plan step by step, recomputed its budgets and
+reported only the faults that it could show with a failing case. The plan was then fixed. A second review of the
+fixed plan followed the same rules.
+
+A serious fault gives wrong output, a hang or a missed target. A minor one costs margin or shows only in a corner
+case. The column "Covered by" names the testbench run or the flow check that is meant to cover the fault. It
+records what each check is for, not its result.
+
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After the last Cr column of a frame, ``advance`` waited for the next input column, which belongs to the
+       next frame about 2 million cycles later. The last 1,216 positions stayed in the pipeline until then, and
+       for good if the stream paused. A drain for COMMIT deadlocked the same way.
+     - serious
+     - Past a plane's last column, ``advance`` waits only for output room, and the feeder issues empty positions
+       until the next plane starts. The first beat of a plane with COMMIT waits until the copy has ended.
+     - drain, commit
+   * - 2
+     - Every stripe sent 224 columns. An 8K luma plane needs 35 stripes for its 7,680 columns, so the last stripe
+       sent 160 replicated columns, and the last chroma stripe 192.
+     - serious
+     - The geometry registers give each plane's width, and the last stripe sends only the columns that remain,
+       with TLAST after them.
+     - width
+   * - 3
+     - An estimate saturated at 4095 rounded to 1024 and wrapped to 0 in 10 bits, so full white left as black.
+     - minor
+     - The sequencer saturates at 1023 after rounding.
+     - fullscale
+   * - 4
+     - The top's unit estimates added up to 14,700 cells against the 14,000 stated, before the estimate buffers'
+       slot selects (about 120 two-input selects each).
+     - minor
+     - The top is planned at about 15,000 cells.
+     - cell count of the first synthesis, recorded in ``runs/``
+   * - 5
+     - The unpacker stalled whenever its write address equalled the feeder's read address. After a reset or an
+       input underrun, the stalled feeder waits on exactly the column that the unpacker must write next, so
+       neither moves.
+     - serious
+     - The unpacker waits only where the feeder reads that address in the same cycle.
+     - reset_core, reset_apb, reset_both, underrun
+   * - 6
+     - ``advance`` takes effect two cycles after it is decided, but the input test looked at the present read
+       address. With the input starved, the feeder read a column that was not yet written and took an old row or
+       X.
+     - serious
+     - The test looks at the column that the feeder will read when the decision lands.
+     - underrun, stalls (with the macro model's X and collision checks)
+   * - 7
+     - The APB side clears COMMIT when it acknowledges a copy. A core reset during the tile loads left some tiles
+       on old values, and no COMMIT remained to repeat the copy.
+     - serious
+     - The core requests a fresh copy after every core reset, before it raises ``s_axis_tready``.
+     - reset_core
+   * - 8
+     - An APB reset during a copy changed the registers while the core's synchronized acknowledge still stood,
+       so the core captured a mix of old and reset values.
+     - serious
+     - The core captures into staging registers and applies them only if the acknowledge still stands after the
+       capture. The second review widened this check.
+     - reset_apb
+   * - 9
+     - The ready outputs were registers with a synchronous reset, so a beat or an APB write could complete on the
+       edge where a reset began.
+     - minor
+     - Each ready output is also forced low by its domain's asynchronously asserted reset.
+     - reset_core, reset_apb, reset_both (the bench's check that no handshake completes in reset)
+   * - 10
+     - In scan shift the macros' enables and addresses carry chain data, so a macro can be read and written at one
+       address and the macro model's X check fires.
+     - minor
+     - The SRAM wrapper holds both enables low while ``scan_en`` is 1.
+     - scan shift simulation through every chain
+   * - 11
+     - At 85 x 57 um and 58% the tile left 0.117 um2 a cell. About 3,000 scan flops (SDFHx1, 0.36 um2) raised
+       it to 62%, and clock tree and repair to 67 to 76%.
+     - serious
+     - The tile is sized from the scan netlist's area plus the flow's growth, to about 94 x 63 um, and the die to
+       about 360 x 300 um.
+     - utilization check of the placed tile, first synthesis and placement record in ``runs/``
+   * - 12
+     - With one feed point a bump on a 50 um grid, the top dropped about 2.3% against its 2% share. The kit's
+       macro view also charges about 5.4 mW a macro at 1 GHz, to which the stated 2.0 mW is added.
+     - serious
+     - Feed points run along the M9 straps under each bump pad. The flow uses a copy of the macro view without
+       the clock-pin energy, so each macro counts exactly 2.0 mW.
+     - ``signoff`` IR drop at the top and the tile
+   * - 13
+     - The east column, placed MY, kept its read ports at the south end, but the east tiles read the buffer to
+       their north, so 169 bits crossed the whole tile edge.
+     - minor
+     - The east column is placed R180.
+     - floorplan check of orientations and pin sides, placed wire length
+   * - 14
+     - A 40 ps macro clock lead built at SS shrinks to about 22 ps at FF, where an SLVT driver misses the macros'
+       50 ps hold by about 5 ps.
+     - minor
+     - The lead is set at FF, the registers that drive macros are RVT, and room is left for hold buffers.
+     - hold at FF in the first full ``signoff`` run
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Cb followed Y, and Cr followed Cb, with no gap while the tiles still finished the previous plane's last row
+       pairs. Those tiles then read slots and edge flags that the next plane's first rows had taken, with another
+       height and stripe count, so rows at the plane boundary were corrupted.
+     - serious
+     - Every plane starts on a drained pipeline, and the row counts restart at every plane. This costs under
+       5,000 cycles a frame.
+     - workload, drain
+   * - 16
+     - One set of geometry registers served all three planes, but the chroma planes of a 4:2:0 frame are half the
+       luma size in each direction, so no setting described a whole frame.
+     - serious
+     - Separate Y and chroma geometry. The core steps through Y, Cb and Cr itself and takes COMMIT only before a
+       Y plane.
+     - commit, workload
+   * - 17
+     - The core applied a copy if the synchronized acknowledge stood three cycles after the capture. An APB reset
+       changes the registers on a pclk edge, and its dropped acknowledge reaches the core up to one pclk period (5
+       core cycles) plus the synchronizer's delay later, so a mixed copy could pass. One sample also misses an
+       acknowledge that fell and rose again.
+     - serious
+     - The acknowledge must stand without a break from the capture until 12 core cycles after it.
+     - reset_apb, reset_both
+   * - 18
+     - A core reset during a stall found the tiles' pipeline clocks gated off by ``advance``, so their synchronous
+       resets never acted, and the gated pipelines left reset with stale valid bits.
+     - serious
+     - Every pipeline clock gate is forced open during core reset, and each reset has a stated minimum length.
+     - reset_core, reset_both

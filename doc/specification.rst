@@ -1,0 +1,498 @@
+Irvine-TVSR specification
+=========================
+
+Irvine-TVSR is the total-variation super-resolution upscaler of the 8K TV picture processor. It takes 4K 4:2:0
+video from the frame-buffer reader, forms a 2x bicubic upscale of every plane, refines it with eight iterations
+of a total-variation step and sends the 8K result. It is built on ASAP7 for a 1.0 GHz core clock as the top
+level ``tvsr_top``, which holds eight instances of one hardened refinement tile, ``tvsr_tile``, and 18 SRAM
+macros. Every stage moves one 2x2 output quad a cycle.
+
+Ports, stream formats and registers are given in *Irvine-TVSR interface*. The reference model in
+``model/tvsr_model.py`` computes everything in the section `Function`_ bit for bit, and the block's output must
+match it exactly.
+
+
+Data flow
+---------
+
+The unpacker takes four 10-bit samples a beat from the input stream and writes them, one input column a cycle,
+into the input buffer. The bicubic feeder reads that buffer and writes the first estimate into estimate buffer 0.
+Tile k reads estimate buffer k and writes estimate buffer k+1, and tile 7 feeds the sequencer directly. The
+sequencer crops the overlap, rounds each estimate to 10 bits and sends one quad a beat on the output stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+     - Cells (estimate)
+   * - ``tvsr_tile``
+     - partition, 8 copies
+     - one iteration on one quad a cycle
+     - 24,000 each
+   * - ``tvsr_unpack``
+     - top
+     - input stream to input buffer writes, framing checks
+     - 400
+   * - ``tvsr_feeder``
+     - top
+     - separable bicubic, 5x5 input window
+     - 2,000
+   * - ``tvsr_network``
+     - top
+     - input buffer rotation and per-tile sample delay lines
+     - 9,200
+   * - ``tvsr_sched``
+     - top
+     - position count, ``advance``, addresses, slots and edge flags
+     - 600
+   * - ``tvsr_est_buf``
+     - top, 8 copies
+     - macro pair, write slot and mask, read path
+     - 200 each
+   * - ``tvsr_seq``
+     - top
+     - crop, round, output FIFO, stream master
+     - 900
+   * - ``tvsr_cfg``, ``tvsr_apb``
+     - top
+     - registers, configuration copy, status, ``irq``
+     - 800
+
+The top's own logic comes to about 15,000 cells, of which 8,640 are the delay-line flops of the network, and the
+tiles to 192,000. The iteration count ``ITERATIONS`` is a parameter of ``tvsr_top`` only. It is 8, and 6 or 7
+are accepted if the area demands it, at one tile and two macros each. Throughput does not depend on it.
+
+Every macro is ASAP7's ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits, bit write mask) behind the wrapper
+``tvsr_sram_128x64``, with both clock pins on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macros
+     - Word
+     - Writer
+     - Readers
+   * - input buffer
+     - 2 (six slots each)
+     - one input column, 12 rows of 10 bits
+     - unpacker
+     - feeder, and every tile through the network
+   * - estimate buffer k
+     - 2 (even and odd columns)
+     - one output column, 5 rows of 12 bits
+     - feeder (k = 0) or tile k-1
+     - tile k
+
+
+Function
+--------
+
+Planes and stripes
+~~~~~~~~~~~~~~~~~~
+
+A frame is three planes, Y, Cb and Cr, which arrive in that order. The Y plane uses the geometry ``Y_WIDTH`` and
+``Y_HEIGHT``, and both chroma planes use ``C_WIDTH`` and ``C_HEIGHT``. Both are given in output samples, so a
+plane of output width W and height H arrives as W/2 by H/2 input samples. W and H are even.
+
+Every plane is cut into n = ceil(W / 224) vertical stripes. Stripe s covers output columns 224s-16 to 224s+239
+and input columns 112s-8 to 112s+119. The frame-buffer reader clamps input columns to 0 .. W/2-1, so every stripe
+arrives as 128 input columns by H_in = H/2 rows, and no stripe needs special handling at the frame's edges.
+
+In the formulas below, x[r][c] is the input sample of the stripe (r = 0 .. H_in-1, c = 0 .. 127, 10 bits
+unsigned). Reads beyond the stripe are replicated from the nearest edge sample::
+
+   X(r, c) = x[clamp(r, 0, H_in-1)][clamp(c, 0, 127)]
+
+Stripe s sends its local output columns 16 to 239, which are the 224 columns that it owns. The last stripe sends
+only the columns that remain, so no replicated column leaves the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane width W
+     - Stripes n
+     - Columns sent by each stripe
+   * - 7680 (8K luma)
+     - 35
+     - 34 x 224, then 64
+   * - 3840 (8K chroma)
+     - 18
+     - 17 x 224, then 32
+   * - 480
+     - 3
+     - 224, 224, 32
+
+Bicubic feeder
+~~~~~~~~~~~~~~
+
+The feeder interpolates by 2 in each direction with the cubic kernel of a = -0.5 at phases 1/4 and 3/4. Its
+coefficients are in units of 1/128 and sum to 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output row (column)
+     - Input rows (columns)
+     - Coefficients
+   * - 2r
+     - r-2, r-1, r, r+1
+     - -3, 29, 111, -9
+   * - 2r+1
+     - r-1, r, r+1, r+2
+     - -9, 111, 29, -3
+
+It filters vertically first and then horizontally, both exactly, and rounds once at the end::
+
+   V(oy, c)  = sum over k of cv[k] * X(row[k], c)
+   E(oy, ox) = sum over k of ch[k] * V(oy, col[k])
+   u         = clamp((E + 2048) >> 12, 0, 4095)
+
+The shift is arithmetic (a floor), which makes the rounding half up. V lies in -12,276 .. 143,220 (19 bits signed)
+and E fits 26 bits signed. Estimates are unsigned 12 bits with two fractional bits (u10.2), so a 10-bit sample
+s corresponds to the estimate 4s. The feeder's overshoot at a full-scale edge saturates at 0 and 4095.
+
+Refinement iteration
+~~~~~~~~~~~~~~~~~~~~
+
+Tile k (k = 0 .. 7) reads the stripe's estimate U, an array of H rows by 256 columns, and writes the next one.
+Neighbours are replicated at the plane's top and bottom rows and at the stripe's columns 0 and 255. For each pixel
+(r, c) with u = U(r, c) the tile forms::
+
+   un, ud, ul, ur = U(r-1, c), U(r+1, c), U(r, c-1), U(r, c+1)
+   clip(d)        = max(-T, min(T, d))
+   S              = clip(un - u) + clip(ud - u) + clip(ul - u) + clip(ur - u)
+   g              = |ur - ul| + |ud - un|
+
+T is the iteration's ``CLIP``. The edge weight w comes from a 16-segment piecewise-linear table of the gradient
+magnitude g, with 17 knots K[0..16] and sh = min(``WEIGHT_SHIFT``, 8)::
+
+   seg = g >> sh
+   w   = K[16]                                              if seg >= 16
+   w   = K[seg] + (((K[seg+1] - K[seg]) * frac) >> sh)      otherwise, with frac = g - (seg << sh)
+
+The shift is arithmetic, so a falling segment rounds toward the lower knot and w stays within 0 .. 255. The
+fidelity term is shared by the four pixels of the quad (p, q) = (r >> 1, c >> 1) and compares the quad's sum with
+its own input sample y = x[p][q]::
+
+   F   = 16 * y - (U(2p, 2q) + U(2p, 2q+1) + U(2p+1, 2q) + U(2p+1, 2q+1))
+   acc = STEP_SMOOTH * w * S + 32 * STEP_FIDELITY * F
+   u'  = clamp(u + ((acc + 16384) >> 15), 0, 4095)
+
+``STEP_SMOOTH``, ``STEP_FIDELITY`` and ``CLIP`` are the iteration's own. The knots and ``WEIGHT_SHIFT`` are
+shared by all eight. A tile needs 13 multipliers, three a pixel (slope by fraction, w by S, and ``STEP_SMOOTH`` by
+that product) and one a quad (``STEP_FIDELITY`` by F).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Width
+   * - S
+     - -16,380 .. 16,380
+     - 15 bits signed
+   * - g
+     - 0 .. 8,190
+     - 13 bits unsigned
+   * - slope x frac
+     - -65,025 .. 65,025
+     - 17 bits signed
+   * - w x S
+     - -4,176,900 .. 4,176,900
+     - 23 bits signed
+   * - F
+     - -16,380 .. 16,368
+     - 15 bits signed
+   * - acc
+     - within +-1,198,770,300
+     - 32 bits signed
+
+Sequencer
+~~~~~~~~~
+
+The sequencer takes the last iteration's estimate, crops the stripe to the columns that it sends and rounds each
+estimate to 10 bits, half up with saturation::
+
+   out = min((u + 2) >> 2, 1023)
+
+An estimate of 4095 therefore leaves as 1023 and never wraps to 0.
+
+
+Schedule
+--------
+
+Positions and ticks
+~~~~~~~~~~~~~~~~~~~
+
+``tvsr_sched`` keeps one count of positions. A position is one quad slot of a plane, for stripe s, row pair p of
+the stripe and quad column q = 0 .. 127::
+
+   X = (s * H_in + p) * 128 + q
+
+The count starts at 0 for every plane. Positions past the plane's last are empty (valid 0) and serve to drain it.
+Every unit runs at a fixed offset behind the feeder, so all addresses, slots and edge flags follow from the one
+count.
+
+The whole pipeline moves on one enable, ``advance``. It is decided two cycles before it lands and reaches every
+register, macro enable and clock gate through two register stages, so every stage stops in the same cycle and the
+offsets hold. A tick is a cycle in which the landed ``advance`` is 1. Tiles and the feeder clock their pipelines
+through ``tvsr_icg`` with the enable ``advance | reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Position taken while the feeder takes X
+     - Result of its position Y is loaded on the tick that presents
+   * - feeder
+     - X
+     - Y + 8 (to estimate buffer 0)
+   * - tile k
+     - X - 152 (k+1)
+     - Y + 12 (to estimate buffer k+1, or the sequencer for k = 7)
+
+Each tile trails its writer by one row pair plus 24 quad columns, which is 152 positions. When tile k takes row
+pair p, its writer is producing row pair p+1, so the five rows held in each estimate word (2p-1 to 2p+3) are
+exactly what the tile needs. A read of estimate buffer k reaches the write into buffer k+1 in at most 16 cycles:
+1 for the address into the macro, 1 for the data into the tile's input registers, at most 12 inside the tile, 1
+out of the tile and 1 into the next macro.
+
+Each tile needs its own input sample y. The network reads all 12 rows of the feeder's input column once a tick,
+rotates them by the row count, gives the feeder its five rows (p-2 to p+2, replicated at the plane's top and
+bottom) and puts row p-(k+1) into tile k's delay line of 24 (k+1) ticks. The sample then arrives exactly with tile
+k's position. The delay lines hold 8,640 flops on the pipeline's gated clock, and their registers are placed
+along the route to each tile.
+
+Buffers and slots
+~~~~~~~~~~~~~~~~~
+
+Rows are counted from the plane's start and run on across stripes, so stripe s+1 follows stripe s with no gap.
+Output row r of stripe s is row s*H + r of the count, and input row r is row s*H_in + r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Row r goes to slot
+     - Address
+     - Write
+   * - estimate buffer
+     - r mod 5
+     - quad column q (even and odd columns in their own macros)
+     - two rows at once, 24 mask bits
+   * - input buffer
+     - r mod 12
+     - input column c
+     - one row of one column, 10 mask bits
+
+The four spare bits of every estimate word are never written. The feeder at row pair p reads input rows p-2 to
+p+2 and tile 7 gets row p-8, so 11 of the 12 input rows are in use. The unpacker may write column c of input row
+r only after the network has read column c at row pair r-4, because that read is the last use of row r-12 in the
+same slot. Rows 0 to 11 of a plane find their slots free. The unpacker also waits one cycle where it would write
+the word that the network reads in that cycle. A buffer is never read and written at one address in one cycle.
+
+Stall and drain
+~~~~~~~~~~~~~~~
+
+``advance`` is decided low when the input column that the feeder will read when the decision lands is not yet
+written, or when the output FIFO could not take every quad that may leave tile 7 before a low decision takes
+effect. The input test looks ahead on purpose. A test of the present read address would let a starved feeder
+read a column that was not yet written.
+
+Once the feeder has passed the plane's last position, ``advance`` no longer waits for input. The feeder then
+issues empty positions, which read and write nothing, while the network keeps reading the input buffer so that
+every tile still gets its input samples. The last quads of a frame therefore leave during blanking, and a drain
+never needs input.
+
+Every plane starts on a drained pipeline. The unpacker holds a plane's first beat until every output quad of the
+previous plane is in the output FIFO and, for a Y plane that carries a COMMIT, until the configuration copy has
+ended. The position and row counts then restart at 0. The drain costs about 1,500 cycles a plane (about 260 to
+fill the first two input rows and 1,250 to empty eight tiles of 152 positions each), or under 5,000 a frame.
+
+
+Configuration
+-------------
+
+The registers live in the APB domain and are copied into the core domain as one bundle. The core never uses them
+directly, so you can rewrite them at any time, and the new values take effect at the next copy.
+
+1. The core raises ``copy_req`` after every core reset, and when the first beat of a Y plane is presented while
+   the synchronized ``CTRL.COMMIT`` is 1.
+2. The APB side waits until no write is in progress, raises ``ack`` and clears ``COMMIT``. While ``ack`` stands,
+   writes wait and reads complete.
+3. The core captures the bundle into staging registers one cycle after it sees the synchronized ``ack``. It
+   applies the capture only if ``ack`` stood without a break from the capture until 12 core cycles later, then
+   loads every tile over the configuration bus, drops ``copy_req`` and waits for ``ack`` to fall.
+4. A copy that an APB reset cuts is discarded. The copy after a core reset is retried until one completes. A copy
+   started by COMMIT is not retried, and the plane runs on the values already applied.
+
+The check over 12 cycles covers one pclk period (5 core cycles), in which an APB reset changes the registers, plus
+the synchronizer's latency with margin. Tiles are loaded only while the pipeline is empty, so no position is ever
+computed on a mix of old and new values.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (``func``)
+     - Period (``shift``)
+     - Setup, hold uncertainty
+     - Domain
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 10 ps
+     - everything but the registers
+   * - APB
+     - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - 150 ps, 10 ps
+     - ``tvsr_apb``, asynchronous to ``clk``
+
+In the mode ``func`` both clocks run at speed. In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz and each
+shifts its own chains. The wrapper holds both macro enables low while ``scan_en`` is 1, so shifting never touches
+a macro.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted asynchronously and released
+through a two-flop synchronizer (``tvsr_sync2``) in its own domain. Every other flop uses the synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset. While the core
+is in reset, every pipeline clock gate is forced open, so gated pipelines are cleared even when a reset starts
+during a stall. The ready outputs (``s_axis_tready``, ``pready``) and ``m_axis_tvalid`` are also forced low by
+their domain's asynchronously asserted reset, so no transfer completes on the edge where a reset begins.
+
+A reset must last long enough to clear everything behind it. The core reset's minimum of 16 clk cycles covers the
+synchronizer's two cycles, the two stages that carry ``advance`` and the tile's 12 pipeline stages, all clocked
+through open gates. The APB reset's minimum of 4 pclk cycles covers its synchronizer and one cycle of synchronous
+reset with margin.
+
+A core reset alone clears the pipeline, the output FIFO and the plane count, which restarts at Y. It drops
+``copy_req``, so the APB side drops ``ack`` and releases any held write. It leaves the registers as they were.
+The core then requests a fresh copy and keeps ``s_axis_tready`` and ``m_axis_tvalid`` low until the copy has been
+applied. Quads in flight are lost.
+
+An APB reset alone returns every register to its reset value, holds ``pready`` low and drops ``ack``. A copy in
+progress is then discarded, and planes in flight finish on the values already applied.
+
+When both resets are asserted together, each domain resets as above. The core's copy after its reset waits until
+the APB side is out of reset and then takes the reset values. To run on other values, write them and set COMMIT
+before the first Y plane.
+
+
+Floorplan
+---------
+
+The top is a 1.2:1 rectangle (width to height). The tiles stand in two columns of four, west and east, with
+channels of at most 12 um between them, and the macro field fills the middle, since tile k reads buffer k and
+writes buffer k+1. All eight tiles are one master with its ports on its east short edge, routed on M1 to M6. The
+west column is placed R0 and the east column R180, so every port edge faces the field and each tile's read ports
+sit at the end nearest the buffer that it reads.
+
+The tiles run in a ring. Tile 0 is at the southwest, tiles 1 to 3 go up the west column, tile 4 is at the
+northeast and tiles 5 to 7 come down the east column. Estimate buffer k sits in the field beside the boundary
+between tile k-1 and tile k, buffer 4 at the north between the columns and buffer 0 at the southwest beside the
+feeder. The input buffer, unpacker, feeder and sequencer sit at the south centre beside the stream pins, and the
+network's delay lines run up the field's centre. The APB pins and ``tvsr_apb`` are on the west side. The macros
+have their pins on the left edge on M4, so west-side macros are R0 and east-side ones MY.
+
+The tile outline follows from its cell area. A tile has about 24,000 cells, of which about 3,000 are flops. With
+scan flops its netlist comes to about 3,000 um2, and clock tree and repair add 8 to 24% on ASAP7. Sized for 58%
+utilization after a growth of about 16%, the tile needs about 6,000 um2, which is about 94 x 63 um at 1.5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Derivation
+   * - tile
+     - 94 x 63 um
+     - 3,000 um2 x 1.16 / 0.58 = 6,000 um2 at 1.5:1
+   * - die height
+     - 300 um
+     - 4 tiles x 63 um + 3 channels x 12 um + 2 margins x 6 um
+   * - die width
+     - 360 um
+     - 1.2 x 300 um
+   * - macro field
+     - 160 x 288 um
+     - 360 um less 2 tiles x 94 um and 2 margins x 6 um
+   * - macros
+     - 5,060 um2
+     - 18 x 8.36 x 33.6 um, 11% of the field
+
+The field is larger than the macros and the top's 15,000 cells need, because about 1,400 bits of tile traffic
+converge on it every cycle, and central congestion and wire delay, not logic depth, set the top's timing. The
+6 um margin inside the die edge carries the clock from the southwest corner and the APB wires. The first
+synthesis sets the final tile outline, and the die follows from it by the table above.
+
+The top routes signals on M1 to M7, and M8 and M9 carry only power. The top's grid reaches tile supply pins on M6
+through M7, and the macros' M4 straps through M5 to M7.
+
+
+Clock tree and power
+--------------------
+
+``clk`` enters only at the southwest corner, where the SoC's display clock spine ends. It runs on a buffered trunk
+(M7 and M6, double width and spacing) to the field's centre and branches to each tile's clock pin and to the
+field's register and macro clusters. Every flop and macro must see at most 600 ps of insertion delay from the
+corner, within a skew of 100 ps, to match the display pipeline's neighbours. Tile 4's clock pin is the farthest,
+at about 480 um of wire (the die's height plus half its width). About 350 ps of that budget goes to the top's
+trunk, so the tile's own tree must stay near 250 ps.
+
+The macros have 50 ps of hold on every input. Their clock pins are built to arrive ahead of the registers that
+drive them, inside the 100 ps spread, in place of thousands of hold buffers. The lead is set at the FF corner,
+where it shrinks to about half of its SS value, and the registers that drive macro pins are RVT. Hold buffers at
+the macro pins are the fallback, with room left for about five an input.
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The tile gets 1%
+and the top 2%. The top's analysis is fed at the SoC's bumps on a 50 um grid, as points along the M9 straps under
+each 16 um bump pad, and counts 2.0 mW for each macro (36 mW for the 18). The kit's macro view already charges
+about 5.4 mW at 1 GHz through its clock pins, so the flow derives a copy of the view without that energy, and
+2.0 mW is then each macro's whole power.
+
+
+Throughput
+----------
+
+Every position takes one cycle, so a plane takes n x H_in x 128 cycles plus its drain. For an 8K60 frame the
+luma plane has 35 stripes of 2,160 input rows and each chroma plane 18 stripes of 1,080 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - luma, 35 x 2,160 x 128
+     - 9,676,800
+   * - chroma, 2 x 18 x 1,080 x 128
+     - 4,976,640
+   * - drains, 3 planes
+     - under 5,000
+   * - frame
+     - about 14,660,000
+   * - one 60 Hz frame at 1.0 GHz
+     - 16,666,667
+
+The frame uses about 88% of the clock, and the rest is margin for input stalls and output back-pressure. The
+workload run of the testbench measures cycles per row pair, per stripe and per plane start, and projects the 8K60
+frame from them as the figure ``frame_cycles``. The input stream needs one beat every four cycles at most, which
+is the rate at which the unpacker writes input columns.
+
+
+Reference model
+---------------
+
+``model/tvsr_model.py`` holds the model at unit level (stripe cut, feeder, one iteration, sequencer, beat
+packing) and as a whole (registers, configuration copy, plane counting and framing). ``python3
+model/test_model.py`` runs its self-test of hand-computed cases. ``python3 model/gen_cases.py`` writes the
+testbench's vectors to ``tests/cases/``.
