@@ -1,0 +1,96 @@
+// Input row network
+
+module tvsr_network #(
+  parameter int ITERATIONS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       advance,
+  input  logic [59:0]                read_lo,
+  input  logic [59:0]                read_hi,
+  input  logic [3:0]                 slot,
+  input  logic                       first_row,
+  input  logic                       second_row,
+  input  logic                       last_row,
+  input  logic                       second_last_row,
+  output logic [49:0]                col_rows,
+  output logic [ITERATIONS-1:0][9:0] y_sample
+);
+
+  localparam int TRAIL_COLUMNS = 24;
+
+  // Open the gates during reset as well as on ticks
+  logic gate_enable;
+
+  assign gate_enable = advance | ~rst_n;
+
+  // Split the word into its twelve row slots
+  logic [11:0][9:0] rows;
+
+  assign rows = {read_hi, read_lo};
+
+  // Replicate at the top and bottom rows
+  // Feeder row i is row p - 2 + i, clamped into the plane, and tile k takes row p - k - 1.
+  // The selections are registered on the tick that reads the word, so they meet it at the
+  // macro output one tick later.
+  logic                       select_clk;
+  logic [4:0][3:0]            feeder_slot;
+  logic [ITERATIONS-1:0][3:0] tile_slot;
+
+  tvsr_icg u_select_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    feeder_slot[0] <= first_row ? slot : second_row ? wrap(slot, 4'd11) : wrap(slot, 4'd10);
+    feeder_slot[1] <= first_row ? slot : wrap(slot, 4'd11);
+    feeder_slot[2] <= slot;
+    feeder_slot[3] <= last_row ? slot : wrap(slot, 4'd1);
+    feeder_slot[4] <= last_row ? slot : second_last_row ? wrap(slot, 4'd1) : wrap(slot, 4'd2);
+    for (int k = 0; k < ITERATIONS; k++) begin
+      tile_slot[k] <= wrap(slot, 4'(11 - k));
+    end
+  end
+
+  // Select the feeder's rows
+  always_ff @(posedge select_clk) begin
+    for (int i = 0; i < 5; i++) begin
+      col_rows[10*i +: 10] <= rows[feeder_slot[i]];
+    end
+  end
+
+  // Delay each tile's sample
+  // Tile k is k + 1 rows above the feeder and 24(k + 1) positions later, so its row is
+  // selected now and shifted along a line that also carries it toward the tile.
+  for (genvar k = 0; k < ITERATIONS; k++) begin : gen_line
+    localparam int LENGTH = TRAIL_COLUMNS * (k + 1) + 1;
+
+    logic                   line_clk;
+    logic [LENGTH-1:0][9:0] line;
+
+    tvsr_icg u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gclk        (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line <= {line[LENGTH-2:0], rows[tile_slot[k]]};
+    end
+
+    assign y_sample[k] = line[LENGTH-1];
+  end
+
+  // Add an offset to a row slot
+  function automatic logic [3:0] wrap(input logic [3:0] base, input logic [3:0] offset);
+    logic [4:0] sum;
+    sum = 5'(base) + 5'(offset);
+    return sum >= 5'd12 ? 4'(sum - 5'd12) : sum[3:0];
+  endfunction
+
+endmodule

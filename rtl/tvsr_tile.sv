@@ -1,0 +1,205 @@
+// TV refinement tile
+
+module tvsr_tile (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [59:0] rd_even,
+    input  logic [59:0] rd_odd,
+    input  logic [9:0]  y_sample,
+    input  logic        ctl_advance,
+    input  logic        ctl_valid,
+    input  logic [2:0]  ctl_slot,
+    input  logic        ctl_first_col,
+    input  logic        ctl_last_col,
+    input  logic        ctl_first_row,
+    input  logic        ctl_last_row,
+    input  logic        cfg_we,
+    input  logic [5:0]  cfg_addr,
+    input  logic [15:0] cfg_wdata,
+    output logic [23:0] wr_even,
+    output logic [23:0] wr_odd,
+    output logic        wr_valid,
+    input  logic        scan_en,
+    input  logic [1:0]  scan_in,
+    output logic [1:0]  scan_out
+);
+
+    localparam int DEPTH = 12;
+
+    // Gate the pipeline clock
+    // ctl_advance goes to the gate unregistered, because it is the tick of this cycle.
+    // The gate is held open during reset so that the valid bits clear without ticks.
+    logic pipe_enable;
+    logic pipe_clk;
+
+    assign pipe_enable = ctl_advance | ~rst_n;
+
+    tvsr_icg u_pipe_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_en),
+        .gclk        (pipe_clk)
+    );
+
+    // Register the configuration port
+    logic        cfg_write;
+    logic [5:0]  cfg_index;
+    logic [11:0] cfg_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            cfg_write <= 1'b0;
+        else
+            cfg_write <= cfg_we;
+    end
+
+    always_ff @(posedge clk) begin
+        if (cfg_we) begin
+            cfg_index <= cfg_addr;
+            cfg_data <= cfg_wdata[11:0];
+        end
+    end
+
+    // Load configuration registers
+    // The negated clip limit is stored at the write, to keep a negation off the clipping path.
+    logic [7:0]         step_smooth;
+    logic [7:0]         step_fidelity;
+    logic [11:0]        clip;
+    logic signed [12:0] clip_negative;
+    logic [3:0]         weight_shift;
+    logic [16:0][7:0]   knot;
+
+    always_ff @(posedge clk) begin
+        if (cfg_write) begin
+            case (cfg_index)
+                6'd0: step_smooth <= cfg_data[7:0];
+                6'd1: step_fidelity <= cfg_data[7:0];
+                6'd2: begin
+                    clip <= cfg_data[11:0];
+                    clip_negative <= -$signed({1'b0, cfg_data[11:0]});
+                end
+                6'd3: weight_shift <= cfg_data[3:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Load the knot table
+    always_ff @(posedge clk) begin
+        for (int i = 0; i <= 16; i++) begin
+            if (cfg_write && cfg_index == 6'(16 + i))
+                knot[i] <= cfg_data[7:0];
+        end
+    end
+
+    // Align fractions to 8 bits
+    logic [3:0] weight_align;
+
+    assign weight_align = (weight_shift >= 4'd8) ? 4'd0 : 4'd8 - weight_shift;
+
+    // Register the inputs
+    logic [59:0] input_even;
+    logic [59:0] input_odd;
+    logic [9:0]  input_sample;
+    logic [2:0]  input_slot;
+    logic        input_first_col;
+    logic        input_last_col;
+    logic        input_first_row;
+    logic        input_last_row;
+
+    always_ff @(posedge pipe_clk) begin
+        input_even <= rd_even;
+        input_odd <= rd_odd;
+        input_sample <= y_sample;
+        input_slot <= ctl_slot;
+        input_first_col <= ctl_first_col;
+        input_last_col <= ctl_last_col;
+        input_first_row <= ctl_first_row;
+        input_last_row <= ctl_last_row;
+    end
+
+    // Carry the valid bits
+    logic [DEPTH:0] valid_delay;
+
+    always_ff @(posedge pipe_clk) begin
+        if (!rst_n)
+            valid_delay <= '0;
+        else
+            valid_delay <= {valid_delay[DEPTH-1:0], ctl_valid};
+    end
+
+    assign wr_valid = valid_delay[DEPTH];
+
+    // Hold three column pairs
+    logic [3:0][11:0] center;
+    logic [3:0][11:0] up;
+    logic [3:0][11:0] down;
+    logic [3:0][11:0] left;
+    logic [3:0][11:0] right;
+    logic [3:0][12:0] upper_bound;
+    logic [3:0][12:0] lower_bound;
+    logic [9:0]       center_sample;
+
+    tvsr_tile_window u_window (
+        .clk           (pipe_clk),
+        .word_even     (input_even),
+        .word_odd      (input_odd),
+        .slot          (input_slot),
+        .first_row     (input_first_row),
+        .last_row      (input_last_row),
+        .first_col     (input_first_col),
+        .last_col      (input_last_col),
+        .sample        (input_sample),
+        .clip          (clip),
+        .center        (center),
+        .upper_bound   (upper_bound),
+        .lower_bound   (lower_bound),
+        .up            (up),
+        .down          (down),
+        .left          (left),
+        .right         (right),
+        .center_sample (center_sample)
+    );
+
+    // Compare the quad with its sample
+    logic signed [22:0] fidelity_term;
+
+    tvsr_tile_fidelity u_fidelity (
+        .clk           (pipe_clk),
+        .center        (center),
+        .sample        (center_sample),
+        .step_fidelity (step_fidelity),
+        .fidelity_term (fidelity_term)
+    );
+
+    // Update four pixels
+    logic [3:0][11:0] estimate;
+
+    for (genvar i = 0; i < 4; i++) begin : g_pixel
+        tvsr_tile_pixel u_pixel (
+            .clk           (pipe_clk),
+            .center        (center[i]),
+            .up            (up[i]),
+            .down          (down[i]),
+            .left          (left[i]),
+            .right         (right[i]),
+            .upper_bound   (upper_bound[i]),
+            .lower_bound   (lower_bound[i]),
+            .step_smooth   (step_smooth),
+            .clip          (clip),
+            .clip_negative (clip_negative),
+            .weight_align  (weight_align),
+            .knot          (knot),
+            .fidelity_term (fidelity_term),
+            .estimate      (estimate[i])
+        );
+    end
+
+    // Pack the write words
+    assign wr_even = {estimate[2], estimate[0]};
+    assign wr_odd = {estimate[3], estimate[1]};
+
+    // Leave scan to the flow
+    assign scan_out = 2'b00;
+
+endmodule
