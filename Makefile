@@ -1,0 +1,57 @@
+# Irvine-TVSR build and checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+FLOW_THREADS ?= 8
+
+include flow/flow.mk
+
+.PHONY: all ci lock model cases bench bench-top bench-tile early early-tile early-top help
+
+all: ci
+
+help:
+	@echo "make ci        checks that run on every landing (the project's test command)"
+	@echo "make model     reference model self-test"
+	@echo "make cases     regenerate tests/cases and fail if they differ from the committed files"
+	@echo "make bench     signoff lock, design and bench at both levels"
+	@echo "make early     signoff --early at both levels"
+
+# Locked limits
+lock:
+	$(SIGNOFF) lock
+
+# Reference model
+model:
+	$(PYTHON) model/test_model.py
+
+# Vectors must equal what their generator writes
+cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --output build/cases
+	diff -r --exclude=README.rst build/cases tests/cases
+	@echo "cases: tests/cases equals the generator's output"
+
+# Testbench on the RTL
+bench: bench-top bench-tile
+
+bench-top:
+	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff_bench_top
+
+bench-tile:
+	$(SIGNOFF) run signoff/tvsr_tile.toml -j $(JOBS) --only lock,design,bench --out build/signoff_bench_tile
+
+# Constraints and taps before routing
+early: early-tile early-top
+
+early-tile: tile-place
+	$(SIGNOFF) run signoff/tvsr_tile.toml -j $(JOBS) --early build/flow_tile/results/3_place.odb --out build/signoff_early_tile
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_synth.v --out build/signoff_early_top
+
+# Checks on every landing
+ci: lock model cases bench tile-place tile-check early
+	@echo "ci: every check passed"

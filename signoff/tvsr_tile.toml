@@ -1,0 +1,46 @@
+# Refinement tile sign-off
+include = "signoff/tvsr_tile.limits.toml"
+design = "designs/tvsr_tile.json"
+
+[files]
+synth = "build/flow_tile/results/1_synth.v"
+odb = "build/flow_tile/results/6_final.odb"
+gds = "build/flow_tile/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tvsr_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tvsr_tile.sdc"]
+
+# Port budgets from the timing split across the tile's edge
+# Every tile port has a register right behind it, so the tile keeps 400 ps of the
+# period and the top gets 600 ps for its wires to and from the macro field.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# Scan chains are stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after synthesis; the RTL ties scan_out low"
