@@ -50,7 +50,7 @@ early-tile: tile-place
 	$(SIGNOFF) run signoff/tvsr_tile.toml -j $(JOBS) --early build/flow_tile/results/3_place.odb --out build/signoff_early_tile
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_synth.v --out build/signoff_early_top
+	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_2_yosys.v --out build/signoff_early_top
 
 # Checks on every landing
 ci: lock model cases bench tile-place tile-check early

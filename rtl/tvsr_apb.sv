@@ -20,6 +20,10 @@ module tvsr_apb (
 );
 
   localparam logic [31:0] IDENTITY = 32'h5456_5352;
+  localparam logic [13:0] Y_WIDTH_RESET = 14'd7680;
+  localparam logic [12:0] Y_HEIGHT_RESET = 13'd4320;
+  localparam logic [13:0] C_WIDTH_RESET = 14'd3840;
+  localparam logic [12:0] C_HEIGHT_RESET = 13'd2160;
 
   logic        reset_n;
   logic        copy_req_sync;
@@ -50,6 +54,9 @@ module tvsr_apb (
   logic        write_busy;
   logic        write_enable;
   logic        ack_rise;
+  logic        accept;
+  logic        stale;
+  logic        refused;
 
   logic [2:0]  status;
   logic [2:0]  irq_enable;
@@ -70,6 +77,7 @@ module tvsr_apb (
   );
 
   // Bring core signals across
+  // The raw presetn clears these, so the synchronized reset stays a purely synchronous net.
   tvsr_sync2 u_copy_req_sync (
     .clk     (pclk),
     .clear_n (presetn),
@@ -176,14 +184,24 @@ module tvsr_apb (
 
   // Answer the copy request
   // Acknowledge waits for any write in progress, so the core copies registers that no longer change.
-  assign ack_rise = copy_req_sync && !ack && !write_busy;
+  // A request that stood across an APB reset asked for values that are gone. It gets an acknowledge of one
+  // cycle, which the core sees break and discards, and no other until the request falls.
+  assign ack_rise = copy_req_sync && !ack && !write_busy && !refused;
+  assign accept = ack_rise && !stale;
 
   always_ff @(posedge pclk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       ack <= 1'b0;
-    else if (!copy_req_sync)
+      stale <= 1'b1;
+      refused <= 1'b0;
+    end else if (!copy_req_sync) begin
       ack <= 1'b0;
-    else if (ack_rise)
+      stale <= 1'b0;
+      refused <= 1'b0;
+    end else if (ack && stale) begin
+      ack <= 1'b0;
+      refused <= 1'b1;
+    end else if (ack_rise)
       ack <= 1'b1;
   end
 
@@ -191,14 +209,14 @@ module tvsr_apb (
   always_ff @(posedge pclk) begin
     if (!reset_n)
       commit <= 1'b0;
-    else if (ack_rise)
+    else if (accept)
       commit <= 1'b0;
     else if (write_enable && select_ctrl && pwdata[0])
       commit <= 1'b1;
   end
 
   // Collect error events
-  // Each event arrives as a pulse several clocks long, so only its rising edge counts.
+  // Each event arrives as a pulse 16 core cycles long, so only its rising edge counts.
   assign error_rise = error_sync & ~error_last;
 
   always_ff @(posedge pclk) begin
@@ -220,10 +238,10 @@ module tvsr_apb (
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       irq_enable <= 3'b111;
-      y_width <= 13'd3840;
-      y_height <= 12'd2160;
-      c_width <= 13'd1920;
-      c_height <= 12'd1080;
+      y_width <= Y_WIDTH_RESET[13:1];
+      y_height <= Y_HEIGHT_RESET[12:1];
+      c_width <= C_WIDTH_RESET[13:1];
+      c_height <= C_HEIGHT_RESET[12:1];
       weight_shift <= 4'd3;
     end else if (write_enable) begin
       if (select_irq_enable)

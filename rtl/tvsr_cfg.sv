@@ -66,7 +66,7 @@ module tvsr_cfg (
   logic        shift_knot;
 
   logic [2:0]  error_pulse;
-  logic [3:0]  error_count [3];
+  logic [4:0]  error_count [3];
   logic [2:0]  error_pending;
 
   // Bring APB signals across
@@ -108,6 +108,7 @@ module tvsr_cfg (
             count <= count + 4'd1;
         end
 
+        // A plane start request still stands in the cycle of its grant, so that cycle is skipped.
         IDLE: begin
           if (!cfg_valid) begin
             state <= REQUEST;
@@ -277,25 +278,25 @@ module tvsr_cfg (
   end
 
   // Stretch error pulses for pclk
-  // Each error raises its line for 8 cycles and then keeps it low for at least 8, so the APB side counts rising
+  // Each error raises its line for 16 cycles and then keeps it low for at least 16, so the APB side counts rising
   // edges. A plain toggle would make a core reset, which clears these lines, look like an error.
   assign error_pulse = {err_drop, err_tuser, err_tlast};
 
   for (genvar i = 0; i < 3; i++) begin : g_error
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        error_count[i] <= 4'd0;
+        error_count[i] <= 5'd0;
         error_pending[i] <= 1'b0;
-      end else if (error_count[i] != 4'd0) begin
-        error_count[i] <= error_count[i] - 4'd1;
+      end else if (error_count[i] != 5'd0) begin
+        error_count[i] <= error_count[i] - 5'd1;
         error_pending[i] <= error_pending[i] | error_pulse[i];
       end else if (error_pulse[i] || error_pending[i]) begin
-        error_count[i] <= 4'd15;
+        error_count[i] <= 5'd31;
         error_pending[i] <= 1'b0;
       end
     end
 
-    assign err_toggle[i] = error_count[i][3];
+    assign err_toggle[i] = error_count[i][4];
   end
 
 endmodule

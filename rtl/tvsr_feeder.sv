@@ -15,12 +15,9 @@ module tvsr_feeder (
 );
 
   logic               pipeline_clk;
-  logic [49:0]        input_column;
   logic [8:0]         valid_delay;
   logic [3:0]         first_delay;
-  logic [4:0]         last_delay;
-  logic [18:0]        vertical_sum [2];
-  logic [18:0]        vertical_carry [2];
+  logic [3:0]         last_delay;
   logic [18:0]        vertical_sum_next [2];
   logic [18:0]        vertical_carry_next [2];
   logic signed [18:0] vertical [2];
@@ -44,43 +41,36 @@ module tvsr_feeder (
     end
   end
 
-  // Register the input column
+  // Delay the edge flags
   always_ff @(posedge pipeline_clk) begin
-    input_column <= col_rows;
     first_delay <= {first_delay[2:0], ctl_first_col};
-    last_delay <= {last_delay[3:0], ctl_last_col};
+    last_delay <= {last_delay[2:0], ctl_last_col};
   end
 
   // Filter vertically
+  // col_rows leaves a register in the network, so the compression starts at the port.
   tvsr_feeder_filter #(
     .INPUT_WIDTH (11),
     .SUM_WIDTH   (19),
     .BIAS        (0)
   ) u_vertical (
-    .far_before  ({1'b0, input_column[9:0]}),
-    .near_before ({1'b0, input_column[19:10]}),
-    .centre      ({1'b0, input_column[29:20]}),
-    .near_after  ({1'b0, input_column[39:30]}),
-    .far_after   ({1'b0, input_column[49:40]}),
+    .far_before  ({1'b0, col_rows[9:0]}),
+    .near_before ({1'b0, col_rows[19:10]}),
+    .centre      ({1'b0, col_rows[29:20]}),
+    .near_after  ({1'b0, col_rows[39:30]}),
+    .far_after   ({1'b0, col_rows[49:40]}),
     .even_sum    (vertical_sum_next[0]),
     .even_carry  (vertical_carry_next[0]),
     .odd_sum     (vertical_sum_next[1]),
     .odd_carry   (vertical_carry_next[1])
   );
 
-  // Register the vertical pairs
-  always_ff @(posedge pipeline_clk) begin
-    vertical_sum <= vertical_sum_next;
-    vertical_carry <= vertical_carry_next;
-  end
-
-  // Add the vertical pairs
-  always_ff @(posedge pipeline_clk) begin
-    vertical[0] <= vertical_sum[0] + vertical_carry[0];
-    vertical[1] <= vertical_sum[1] + vertical_carry[1];
-  end
-
-  for (genvar row_phase = 0; row_phase < 2; row_phase++) begin : g_row
+  for (genvar row_phase = 0; row_phase < 2; row_phase++) begin : gen_row
+    logic [18:0]        vertical_sum;
+    logic [18:0]        vertical_carry;
+    logic [10:0]        vertical_lower;
+    logic [8:0]         vertical_upper;
+    logic [18:0]        vertical_next;
     logic signed [18:0] near_after;
     logic signed [18:0] centre;
     logic signed [18:0] near_before;
@@ -90,9 +80,28 @@ module tvsr_feeder (
     logic [25:0]        sum_next [2];
     logic [25:0]        carry_next [2];
 
+    // Register the vertical pair
+    always_ff @(posedge pipeline_clk) begin
+      vertical_sum <= vertical_sum_next[row_phase];
+      vertical_carry <= vertical_carry_next[row_phase];
+    end
+
+    // Add the vertical halves
+    always_ff @(posedge pipeline_clk) begin
+      vertical_lower <= {1'b0, vertical_sum[9:0]} + {1'b0, vertical_carry[9:0]};
+      vertical_upper <= vertical_sum[18:10] + vertical_carry[18:10];
+    end
+
+    // Add the lower carry
+    assign vertical_next = {vertical_upper + 9'(vertical_lower[10]), vertical_lower[9:0]};
+
+    always_ff @(posedge pipeline_clk) begin
+      vertical[row_phase] <= vertical_next;
+    end
+
     // Shift the column window
-    // Column 0 is copied into both left taps as it enters the centre. The previous
-    // row's columns are never needed again, so the left edge needs no read select.
+    // Column 0 is copied into both left taps as it enters the centre, which is free
+    // because the previous row's columns are never needed again.
     always_ff @(posedge pipeline_clk) begin
       near_after <= vertical[row_phase];
       centre <= near_after;
@@ -106,10 +115,12 @@ module tvsr_feeder (
     end
 
     // Replicate the right edge
-    // The right taps may already hold the next row's columns, which must still
-    // shift through, so column 127 is selected at the read side.
-    assign near_after_tap = last_delay[4] ? centre : near_after;
-    assign far_after_tap = last_delay[4] ? centre : last_delay[3] ? near_after : vertical[row_phase];
+    // The right taps may already hold the next row's columns, which must still shift
+    // through, so column 127 goes into copies of the right taps as the window shifts.
+    always_ff @(posedge pipeline_clk) begin
+      near_after_tap <= last_delay[3] ? near_after : vertical[row_phase];
+      far_after_tap <= last_delay[3] ? near_after : last_delay[2] ? vertical[row_phase] : vertical_next;
+    end
 
     // Filter horizontally
     // The rounding constant 2048 goes into the carry-save tree.
@@ -129,12 +140,11 @@ module tvsr_feeder (
       .odd_carry   (carry_next[1])
     );
 
-    for (genvar column_phase = 0; column_phase < 2; column_phase++) begin : g_column
+    for (genvar column_phase = 0; column_phase < 2; column_phase++) begin : gen_column
       logic [25:0]        sum;
       logic [25:0]        carry;
-      logic               lower_carry_next;
-      logic [13:0]        upper;
-      logic               lower_carry;
+      logic [1:0]         lower;
+      logic [12:0]        upper;
       logic signed [13:0] rounded;
 
       // Register the carry-save pair
@@ -143,19 +153,17 @@ module tvsr_feeder (
         carry <= carry_next[column_phase];
       end
 
-      // Add the upper halves
-      // A 26-bit carry chain does not fit one cycle, so the lower half only passes on its
-      // carry (set where sum exceeds ~carry), which is added a cycle later.
-      assign lower_carry_next = sum[11:0] > ~carry[11:0];
-
+      // Add the halves
+      // A 26-bit carry chain does not fit one cycle, so the lower half passes on its carry
+      // and bit 12, the last one kept, and the carry reaches the upper half a cycle later.
       always_ff @(posedge pipeline_clk) begin
-        upper <= sum[25:12] + carry[25:12];
-        lower_carry <= lower_carry_next;
+        upper <= sum[25:13] + carry[25:13];
+        lower <= 2'(({1'b0, sum[12:0]} + {1'b0, carry[12:0]}) >> 12);
       end
 
       // Add the lower carry
       always_ff @(posedge pipeline_clk) begin
-        rounded <= upper + 14'(lower_carry);
+        rounded <= {upper + 13'(lower[1]), lower[0]};
       end
 
       // Saturate to twelve bits

@@ -1,4 +1,4 @@
-// Bicubic tap filter
+// Bicubic carry-save filter
 
 module tvsr_feeder_filter #(
   parameter int INPUT_WIDTH = 11,

@@ -63,7 +63,6 @@ module tvsr_tile_window (
     logic [3:0][11:0] center_even;
     logic [3:0][11:0] center_odd;
     logic             center_last_col;
-    logic [1:0][11:0] outer_left;
 
     always_ff @(posedge clk) begin
         center_even <= next_even;
@@ -74,6 +73,7 @@ module tvsr_tile_window (
 
     // Replicate the stripe's edge columns
     // The left column is replicated as the pair is loaded, to keep a select off stage 1.
+    logic [1:0][11:0] outer_left;
     logic [1:0][11:0] outer_right;
 
     always_ff @(posedge clk) begin

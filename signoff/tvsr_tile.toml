@@ -3,7 +3,7 @@ include = "signoff/tvsr_tile.limits.toml"
 design = "designs/tvsr_tile.json"
 
 [files]
-synth = "build/flow_tile/results/1_synth.v"
+synth = "build/flow_tile/results/1_2_yosys.v"
 odb = "build/flow_tile/results/6_final.odb"
 gds = "build/flow_tile/results/6_final.gds"
 

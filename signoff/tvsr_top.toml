@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow_top/results/1_synth.v"
+synth = "build/flow_top/results/1_2_yosys.v"
 odb = "build/flow_top/results/6_final.odb"
 gds = "build/flow_top/results/6_final.gds"
 
