@@ -53,5 +53,13 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_2_yosys.v --out build/signoff_early_top
 
 # Checks on every landing
-ci: lock model cases bench tile-place tile-check early
+ci: lock model cases formal bench tile-place tile-check early
 	@echo "ci: every check passed"
+
+# Configuration copy proof
+.PHONY: formal
+formal:
+	rm -rf build/formal && mkdir -p build/formal
+	cd formal/cfg && sby -f -d ../../build/formal/prove copy_window.sby prove
+	cd formal/cfg && sby -f -d ../../build/formal/cover copy_window.sby cover
+	@echo "formal: copy window proved and covered"
