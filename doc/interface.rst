@@ -299,8 +299,10 @@ one frame later.
 Errors and interrupt
 ~~~~~~~~~~~~~~~~~~~~
 
-Every framing error sets its ``STATUS`` bit a few pclk cycles after the beat. Several errors of one kind close
-together may be recorded as one. The bits stay set until you write 1 to them.
+Every framing error sets its ``STATUS`` bit a few pclk cycles after the beat. The core passes each kind of error
+to the APB side as a pulse of 16 core cycles followed by at least 16 low cycles, and the APB side sets the bit on
+each rising edge. Several errors of one kind within 32 core cycles are therefore recorded as one, and an error
+less than 16 core cycles before a core reset can go unreported. The bits stay set until you write 1 to them.
 
 ``irq`` is the OR of ``STATUS[2:0] & IRQ_ENABLE[2:0]``. It is a registered level in the pclk domain and follows
 ``STATUS`` and ``IRQ_ENABLE`` one pclk cycle later.

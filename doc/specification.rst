@@ -328,6 +328,12 @@ directly, so you can rewrite them at any time, and the new values take effect at
    loads every tile over the configuration bus, drops ``copy_req`` and waits for ``ack`` to fall.
 4. A copy that an APB reset cuts is discarded. The copy after a core reset is retried until one completes. A copy
    started by COMMIT is not retried, and the plane runs on the values already applied.
+5. A request that was already standing when an APB reset began asked for values that are gone. The APB side
+   answers it with an ``ack`` of one pclk cycle and then holds ``ack`` low until ``copy_req`` falls, so the core
+   sees the break and discards the copy. Such a refusal leaves ``COMMIT`` as it is. A copy after a core reset
+   that meets a refusal is simply retried, so a power-up can take two requests.
+6. Before each request the core waits until the synchronized ``ack`` has been low for 8 core cycles in a row,
+   because a core reset can leave an old ``ack`` standing for a few pclk cycles.
 
 The check over 12 cycles covers one pclk period (5 core cycles), in which an APB reset changes the registers, plus
 the synchronizer's latency with margin. Tiles are loaded only while the pipeline is empty, so no position is ever
