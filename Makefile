@@ -38,10 +38,10 @@ cases:
 bench: bench-top bench-tile
 
 bench-top:
-	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff_bench_top
+	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_top
 
 bench-tile:
-	$(SIGNOFF) run signoff/tvsr_tile.toml -j $(JOBS) --only lock,design,bench --out build/signoff_bench_tile
+	$(SIGNOFF) run signoff/tvsr_tile.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_tile
 
 # Constraints and taps before routing
 early: early-tile early-top

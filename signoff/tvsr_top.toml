@@ -24,7 +24,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "tvsr_tile"
 lef = "build/flow_tile/views/tvsr_tile.lef"
 gds = "build/flow_tile/results/6_final.gds"
-lib = { slow = "build/flow_tile/views/tvsr_tile_slow.lib", fast = "build/flow_tile/views/tvsr_tile_fast.lib" }
+lib = { slow = "build/flow_tile/views/tvsr_tile_slow.lib", typical = "build/flow_tile/views/tvsr_tile_typical.lib", fast = "build/flow_tile/views/tvsr_tile_fast.lib" }
 
 # Scan chains are stitched by the flow
 [[inserted]]

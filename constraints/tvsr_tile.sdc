@@ -1,0 +1,58 @@
+# Refinement tile constraints
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1000 [get_ports clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan enable
+# Sign-off holds the enable low in functional mode and high in shift mode. The flow reads no mode and leaves
+# the enable free, so that the chains get hold repair, and drops its setup paths, since the enable changes only
+# with the clocks stopped or at the shift rate.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+# The tile's timing views are written without drivers, because write_timing_model would count the
+# clock port's driver into every arc.
+if {![info exists ::env(TIMING_MODEL_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+# Every port has a register right behind it, so a port path gets 400 ps inside the tile
+# (uncertainty included) and leaves 600 ps to the top for its wires to the macro field. In shift
+# mode each side gets a quarter of the 10 ns period.
+if {$mode eq "shift"} {
+  set budget 2500
+} else {
+  set budget 600
+}
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

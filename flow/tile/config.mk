@@ -1,0 +1,32 @@
+# Refinement tile flow settings
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = tvsr_tile
+export DESIGN_NICKNAME = tvsr_tile
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/tvsr_tile*.sv)) $(PROJECT_DIR)/rtl/tvsr_icg.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/tvsr_tile.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Synthesis
+# Modules keep their names, so that timing reports point at the RTL stage.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# The outline comes from the scan netlist's area (flow/floorplan/tvsr_floorplan.py).
+export FLOORPLAN_PLAN = $(WORK_HOME)/plan/plan.json
+-include $(WORK_HOME)/plan/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -1,0 +1,48 @@
+# Upscaler top flow settings
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = tvsr_top
+export DESIGN_NICKNAME = tvsr_top
+export VERILOG_FILES = $(filter-out $(PROJECT_DIR)/rtl/tvsr_tile%.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/tvsr_top.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Register files and the hardened tile
+# The tile is a black box here, timed by the views written from its own placed database.
+TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_tile/views
+REGISTER_FILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tvsr_tile.lef
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_fast.lib
+export ADDITIONAL_TYPICAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_typical.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# Die, tiles, register files and pins come from flow/floorplan/tvsr_floorplan.py.
+export FLOORPLAN_PLAN = $(WORK_HOME)/plan/plan.json
+-include $(WORK_HOME)/plan/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl

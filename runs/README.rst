@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run of the physical flow that decided something has a record beside this file. Slack is the
+triage script's figure at the slow corner (``flow/scripts/triage.py``), on placement parasitics and
+with the slow corner loaded alone. Cell counts leave out tap and end cells. Top-level figures rest
+on the tile's timing views and on the register file's typical-only model, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Placement congestion
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `001 <001_tile_first_synthesis.rst>`_
+     - tile
+     - placement
+     - +37.9
+     - 0
+     - +9.9
+     - not recorded
+     - not run
+     - 27,319 (synthesis)
+     - 3,368 (synthesis)
+   * - `002 <001_tile_first_synthesis.rst>`_
+     - tile
+     - placement
+     - -15.8
+     - -195.7
+     - +9.9
+     - not recorded
+     - not run
+     - 27,274
+     - 3,814
+   * - `003 <003_top_first_placement.rst>`_
+     - top
+     - placement
+     - -409.5
+     - -2,958,729
+     - +28.4
+     - 1.025
+     - not run
+     - 41,748
+     - 6,949
+   * - `004 <004_tile_clock_tree.rst>`_
+     - tile
+     - placement
+     - +127.5
+     - 0
+     - +2.8
+     - 0.796
+     - not run
+     - 23,746
+     - 3,336
+   * - `004 <004_tile_clock_tree.rst>`_
+     - tile
+     - clock tree
+     - -12.4
+     - -12.4
+     - +3.9
+     - not run
+     - not run
+     - 25,327
+     - 3,540
+   * - `005 <005_top_on_tile_views.rst>`_
+     - top
+     - placement
+     - -0.2
+     - -0.2
+     - +28.9 (ideal clocks)
+     - 1.026
+     - not run
+     - 41,226
+     - 6,929
+
+Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). No run has
+been routed yet, so there is no overflow or DRC count.
