@@ -63,3 +63,12 @@ formal:
 	cd formal/cfg && sby -f -d ../../build/formal/prove copy_window.sby prove
 	cd formal/cfg && sby -f -d ../../build/formal/cover copy_window.sby cover
 	@echo "formal: copy window proved and covered"
+
+# Layout picture for the README (needs Xvfb)
+.PHONY: picture
+PICTURE_DB ?= build/flow_top/results/3_place.odb
+picture:
+	command -v xvfb-run >/dev/null || (apt-get update -q && apt-get install -y -q xvfb xauth)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(abspath runs/tvsr_top_layout.png) xvfb-run -a openroad -no_splash scripts/layout_picture.tcl
+	test -s runs/tvsr_top_layout.png
+	@echo "picture: runs/tvsr_top_layout.png from $(PICTURE_DB)"

@@ -34,6 +34,11 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The testbench runs the tile in place, beside the register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
 # Scan chains are stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }
