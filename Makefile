@@ -53,7 +53,7 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_2_yosys.v --out build/signoff_early_top
 
 # Checks on every landing
-ci: lock model cases formal bench tile-place tile-check early
+ci: lock model cases formal bench tile-place tile-check tile-supplies early
 	@echo "ci: every check passed"
 
 # Configuration copy proof
@@ -72,3 +72,8 @@ picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(abspath runs/tvsr_top_layout.png) xvfb-run -a openroad -no_splash scripts/layout_picture.tcl
 	test -s runs/tvsr_top_layout.png
 	@echo "picture: runs/tvsr_top_layout.png from $(PICTURE_DB)"
+
+# Supply connections of the placed tile
+.PHONY: tile-supplies
+tile-supplies: tile-place
+	openroad -python -exit scripts/check_supplies.py -- --odb build/flow_tile/results/3_place.odb
