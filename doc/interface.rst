@@ -442,7 +442,7 @@ registered inside the tile and every output comes from a register.
    * - ``ctl_advance``
      - in
      - 1
-     - 1 in every cycle that presents a position
+     - 1 in the cycle before every cycle that presents a position
    * - ``ctl_valid``
      - in
      - 1
@@ -488,9 +488,13 @@ registered inside the tile and every output comes from a register.
      - 2 each
      - scan chains, ``scan_out`` tied low in the RTL
 
-The top presents one position (p, q) in each cycle in which ``ctl_advance`` is 1, and the tile takes it in that
-cycle. In other cycles the tile holds its state, because its pipeline clock is gated with ``ctl_advance``. The
-gate is open while ``rst_n`` is low, so the pipeline clears in reset.
+``ctl_advance`` is 1 one cycle before each cycle that presents a position (p, q), and the tile takes the
+position in that later cycle. The tile registers ``ctl_advance`` on the free clock and gates its pipeline clock
+with that register, so in every other cycle it holds its state. The advance comes early because the gate is
+clocked near the root of the tile's clock tree, and a path from a port straight to its enable would have less
+time than any other port path. The reset is registered with it, so the gate is open from the second cycle in
+which ``rst_n`` is low to the first cycle after ``rst_n`` rises. The pipeline therefore clears in any reset of
+two cycles or more, during a stall too.
 
 Rows 2p-1, 2p+1 and 2p+2 are in slots ``ctl_slot``-1, +1 and +2, modulo 5. With ``ctl_first_row`` the tile uses
 row 2p in place of row 2p-1, and with ``ctl_last_row`` row 2p+1 in place of row 2p+2. The tile keeps a window of

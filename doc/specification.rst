@@ -60,9 +60,12 @@ sequencer crops the overlap, rounds each estimate to 10 bits and sends one quad 
      - registers, configuration copy, status, ``irq``
      - 800
 
-The top's own logic comes to about 15,000 cells, of which 8,640 are the delay-line flops of the network, and the
-tiles to 192,000. The iteration count ``ITERATIONS`` is a parameter of ``tvsr_top`` only. It is 8, and 6 or 7
-are accepted if the area demands it, at one tile and two macros each. Throughput does not depend on it.
+The table gives the plan's estimates. The first synthesis with the flow's settings gave about 24,600 cells a tile
+and 32,900 of the top's own, of which the network takes 10,900 (8,720 delay-line flops), the feeder 7,300, the
+APB registers and configuration copy 5,400 and the scheduler 2,000. The feeder's exact filters and the two
+418-bit copies of the configuration are the main growth over the estimates. The iteration count ``ITERATIONS``
+is a parameter of ``tvsr_top`` only. It is 8, and 6 or 7 are accepted if the area demands it, at one tile and
+two macros each. Throughput does not depend on it.
 
 Every macro is ASAP7's ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits, bit write mask) behind the wrapper
 ``tvsr_sram_128x64``, with both clock pins on ``clk``.
@@ -239,7 +242,8 @@ count.
 The whole pipeline moves on one enable, ``advance``. It is decided two cycles before it lands and reaches every
 register, macro enable and clock gate through two register stages, so every stage stops in the same cycle and the
 offsets hold. A tick is a cycle in which the landed ``advance`` is 1. Tiles and the feeder clock their pipelines
-through ``tvsr_icg`` with the enable ``advance | reset``.
+through ``tvsr_icg`` with the enable ``advance | reset``. A tile registers the second stage itself, with its
+reset, in the register that drives its clock gate, so its port ``ctl_advance`` carries the first stage.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +267,7 @@ out of the tile and 1 into the next macro.
 Each tile needs its own input sample y. The network reads all 12 rows of the feeder's input column once a tick,
 rotates them by the row count, gives the feeder its five rows (p-2 to p+2, replicated at the plane's top and
 bottom) and puts row p-(k+1) into tile k's delay line of 24 (k+1) ticks. The sample then arrives exactly with tile
-k's position. The delay lines hold 8,640 flops on the pipeline's gated clock, and their registers are placed
+k's position. The delay lines hold 8,720 flops on the pipeline's gated clock, and their registers are placed
 along the route to each tile.
 
 Buffers and slots
@@ -371,10 +375,11 @@ a macro.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted asynchronously and released
 through a two-flop synchronizer (``tvsr_sync2``) in its own domain. Every other flop uses the synchronized reset
-synchronously, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset. While the core
-is in reset, every pipeline clock gate is forced open, so gated pipelines are cleared even when a reset starts
-during a stall. The ready outputs (``s_axis_tready``, ``pready``) and ``m_axis_tvalid`` are also forced low by
-their domain's asynchronously asserted reset, so no transfer completes on the edge where a reset begins.
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset. While the core is
+in reset, every pipeline clock gate is forced open (a tile's from the second cycle of its reset), so gated
+pipelines are cleared even when a reset starts during a stall. The ready outputs (``s_axis_tready``, ``pready``)
+and ``m_axis_tvalid`` are also forced low by their domain's asynchronously asserted reset, so no transfer completes
+on the edge where a reset begins.
 
 A reset must last long enough to clear everything behind it. The core reset's minimum of 16 clk cycles covers the
 synchronizer's two cycles, the two stages that carry ``advance`` and the tile's 12 pipeline stages, all clocked

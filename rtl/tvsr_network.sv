@@ -68,6 +68,7 @@ module tvsr_network #(
   // selected now and shifted along a line that also carries it toward the tile.
   for (genvar k = 0; k < ITERATIONS; k++) begin : gen_line
     localparam int LENGTH = TRAIL_COLUMNS * (k + 1) + 1;
+    localparam logic TAP_INVERTED = (LENGTH - 1) % 2 == 1;
 
     logic                   line_clk;
     logic [LENGTH-1:0][9:0] line;
@@ -79,11 +80,18 @@ module tvsr_network #(
       .gclk        (line_clk)
     );
 
+    // Shift with alternating polarity
+    // Every stage stores the inverse of the one before it, because the kit's flops have only an
+    // inverted output. Each flop's output then drives the next one's input with no inverter.
     always_ff @(posedge line_clk) begin
-      line <= {line[LENGTH-2:0], rows[tile_slot[k]]};
+      line[0] <= rows[tile_slot[k]];
+      for (int i = 1; i < LENGTH; i++) begin
+        line[i] <= ~line[i-1];
+      end
     end
 
-    assign y_sample[k] = line[LENGTH-1];
+    // Restore the polarity at the tap
+    assign y_sample[k] = TAP_INVERTED ? ~line[LENGTH-1] : line[LENGTH-1];
   end
 
   // Add an offset to a row slot

@@ -41,7 +41,7 @@ module tvsr_sched #(
   output logic                       feeder_first_col,
   output logic                       feeder_last_col,
 
-  output logic [ITERATIONS-1:0]      advance_tile,
+  output logic [ITERATIONS-1:0]      advance_tile_early,
   output logic [ITERATIONS-1:0]      tile_valid,
   output logic [ITERATIONS-1:0][2:0] tile_slot,
   output logic [ITERATIONS-1:0]      tile_first_col,
@@ -415,13 +415,16 @@ module tvsr_sched #(
     end
   end
 
+  // Give each tile its own first stage
+  // A tile registers the second stage itself, next to its clock gate, so its port sees the
+  // advance one cycle before it lands.
   for (genvar k = 0; k < ITERATIONS; k++) begin : gen_advance
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        advance_tile[k] <= 1'b0;
+        advance_tile_early[k] <= 1'b0;
       end else begin
-        advance_tile[k] <= advance_stage1;
+        advance_tile_early[k] <= go;
       end
     end
 

@@ -26,13 +26,17 @@ module tvsr_tile (
 
     localparam int DEPTH = 12;
 
-    // Gate the pipeline clock
-    // ctl_advance goes to the gate unregistered, because it is the tick of this cycle.
-    // The gate is held open during reset so that the valid bits clear without ticks.
+    // Register the gate enable
+    // The gate is clocked near the root, well before the registers that the port budget counts
+    // from, so its enable comes from a register here and ctl_advance arrives a cycle ahead of its
+    // tick. The reset is registered with it, which holds the gate open from the second cycle of a
+    // reset to the first cycle after it, so the valid bits clear without ticks.
     logic pipe_enable;
     logic pipe_clk;
 
-    assign pipe_enable = ctl_advance | ~rst_n;
+    always_ff @(posedge clk) begin
+        pipe_enable <= ctl_advance | ~rst_n;
+    end
 
     tvsr_icg u_pipe_gate (
         .clk         (clk),

@@ -151,7 +151,7 @@ module tvsr_top #(
   logic                        feeder_valid;
   logic                        feeder_first_col;
   logic                        feeder_last_col;
-  logic [ITERATIONS-1:0]       advance_tile;
+  logic [ITERATIONS-1:0]       advance_tile_early;
   logic [ITERATIONS-1:0]       tile_valid;
   logic [ITERATIONS-1:0][2:0]  tile_slot;
   logic [ITERATIONS-1:0]       tile_first_col;
@@ -203,7 +203,7 @@ module tvsr_top #(
     .feeder_valid             (feeder_valid),
     .feeder_first_col         (feeder_first_col),
     .feeder_last_col          (feeder_last_col),
-    .advance_tile             (advance_tile),
+    .advance_tile_early       (advance_tile_early),
     .tile_valid               (tile_valid),
     .tile_slot                (tile_slot),
     .tile_first_col           (tile_first_col),
@@ -358,7 +358,7 @@ module tvsr_top #(
       .rd_even       (read_even),
       .rd_odd        (read_odd),
       .y_sample      (y_sample[k]),
-      .ctl_advance   (advance_tile[k]),
+      .ctl_advance   (advance_tile_early[k]),
       .ctl_valid     (tile_valid[k]),
       .ctl_slot      (tile_slot[k]),
       .ctl_first_col (tile_first_col[k]),
