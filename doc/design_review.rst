@@ -135,7 +135,7 @@ Second review
      - serious
      - Every plane starts on a drained pipeline, and the row counts restart at every plane. This costs under
        5,000 cycles a frame.
-     - workload, drain
+     - workload, drain, underrun (pauses of 128 to 1,024 cycles before Cb and before Cr)
    * - 16
      - One set of geometry registers served all three planes, but the chroma planes of a 4:2:0 frame are half the
        luma size in each direction, so no setting described a whole frame.
@@ -150,10 +150,11 @@ Second review
        acknowledge that fell and rose again.
      - serious
      - The acknowledge must stand without a break from the capture until 12 core cycles after it.
-     - reset_apb, reset_both
+     - reset_apb, reset_both, and the proof in ``formal/cfg``
    * - 18
      - A core reset during a stall found the tiles' pipeline clocks gated off by ``advance``, so their synchronous
        resets never acted, and the gated pipelines left reset with stale valid bits.
      - serious
      - Every pipeline clock gate is forced open during core reset, and each reset has a stated minimum length.
-     - reset_core, reset_both
+       The tiles register advance or reset into their gates' enables.
+     - reset_core (a 16-cycle reset after a 400-cycle output stall), reset_both

@@ -153,7 +153,16 @@ def case_basic(folder):
     rng = np.random.default_rng(101)
     luma, chroma = (480, 8), (240, 4)
     planes = make_planes(lambda rows, columns: natural_plane(rng, rows, columns), luma, chroma)
-    case(folder, "basic", [(luma, chroma, random_parameters(rng), planes)])
+    first = random_parameters(rng)
+    second = random_parameters(rng)
+    frames, _ = case(folder, "basic", [(luma, chroma, first, planes), (luma, chroma, second, planes)])
+
+    # every plane must show which parameters it ran on
+    start = 0
+    for width, height in (luma, chroma, chroma):
+        end = start + width * height // 4
+        assert frames[0][4][start:end] != frames[1][4][start:end], "a plane does not depend on its parameters"
+        start = end
 
 
 def case_workload(folder):
