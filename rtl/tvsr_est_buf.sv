@@ -4,6 +4,7 @@ module tvsr_est_buf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        sram_reset_n,
   input  logic        advance,
   input  logic [6:0]  read_address,
   output logic [59:0] read_even,
@@ -71,6 +72,7 @@ module tvsr_est_buf (
   tvsr_sram_128x64 u_even (
     .clk     (clk),
     .scan_en (scan_en),
+    .reset_n (sram_reset_n),
     .ren     (advance),
     .raddr   (read_address),
     .rdata   (read_even_word),
@@ -83,6 +85,7 @@ module tvsr_est_buf (
   tvsr_sram_128x64 u_odd (
     .clk     (clk),
     .scan_en (scan_en),
+    .reset_n (sram_reset_n),
     .ren     (advance),
     .raddr   (read_address),
     .rdata   (read_odd_word),

@@ -268,6 +268,7 @@ module tvsr_top #(
   tvsr_sram_128x64 u_input_lo (
     .clk     (clk),
     .scan_en (scan_en),
+    .reset_n (reset_sync_n),
     .ren     (advance_input),
     .raddr   (input_read_address),
     .rdata   (input_read_lo),
@@ -280,6 +281,7 @@ module tvsr_top #(
   tvsr_sram_128x64 u_input_hi (
     .clk     (clk),
     .scan_en (scan_en),
+    .reset_n (reset_sync_n),
     .ren     (advance_input),
     .raddr   (input_read_address),
     .rdata   (input_read_hi),
@@ -341,6 +343,7 @@ module tvsr_top #(
       .clk           (clk),
       .rst_n         (core_reset_n),
       .scan_en       (scan_en),
+      .sram_reset_n  (reset_sync_n),
       .advance       (advance_buffer[k]),
       .read_address  (buffer_read_address[k]),
       .read_even     (read_even),

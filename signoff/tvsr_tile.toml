@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis; the RTL ties scan_out low"
+
+# The configuration bus is 16 bits wide, and the widest tile field (CLIP) takes 12 of them
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the configuration bus carries 16 bits, and no tile register is wider than 12"
