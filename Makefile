@@ -7,6 +7,7 @@ JOBS ?= 8
 FLOW_THREADS ?= 8
 
 include flow/flow.mk
+include scripts/own/own.mk
 
 .PHONY: all ci lock model cases bench bench-top bench-tile early early-tile early-top help
 
@@ -53,7 +54,7 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_2_yosys.v --out build/signoff_early_top
 
 # Checks on every landing
-ci: lock model cases formal bench tile-place tile-check tile-supplies early
+ci: lock model cases formal own-reset bench tile-place tile-check tile-supplies early
 	@echo "ci: every check passed"
 
 # Configuration copy proof

@@ -147,19 +147,24 @@ module tvsr_seq #(
     end
   end
 
+  // Select the oldest entry
+  logic [41:0] queue_head;
+
+  assign queue_head = queue[read_pointer];
+
   // Reset the framing bits, so that no control output is unknown before the first beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else if (take) begin
-      {m_axis_tuser, m_axis_tlast} <= queue[read_pointer][41:40];
+      {m_axis_tuser, m_axis_tlast} <= queue_head[41:40];
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      m_axis_tdata <= queue[read_pointer][39:0];
+      m_axis_tdata <= queue_head[39:0];
     end
   end
 
