@@ -79,6 +79,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not run
      - 41,226
      - 6,929
+   * - `007 <007_tile_first_signoff.rst>`_
+     - tile
+     - GDS, whole sign-off run
+     - +54.8
+     - 0
+     - +10.0
+     - routed
+     - 0 (router), deck: stock rules only
+     - 23,251
+     - 3,627
 
-Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). No run has
-been routed yet, so there is no overflow or DRC count.
+Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
+the first routed one. Its DRC column gives the router's checker and the kit deck, which found
+markers only in rules that stock blocks also break.

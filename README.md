@@ -14,39 +14,46 @@ and the network's delay lines running up the middle to the tiles that they feed.
 
 ## Targets and results
 
-Figures come from commit `c02fbef` and the runs named. Nothing is routed yet, so every timing figure is from
-placement (or the tile's clock tree) at the slow corner, and the top's figures rest on the tile's timing views
-and the macro's typical-only model, which makes them estimates.
+The top is placed but not yet routed, so its figures come from placement at the slow corner, on the tile's
+timing views and the macro's typical-only model, and are estimates. The tile is routed and has had one whole
+`signoff` run (run 007, tile RTL of commit `84e792c`). The project's own checks ran on the routed tile and on
+the top's placement or trial clock tree (`scripts/own/`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +127.5 ps after placement, -12.4 ps after its clock tree; top -0.2 ps after placement | runs 004, 005 |
-| Hold at FF | 0 ps | not measured at FF yet (flow's own repair only) | |
-| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints | `constraints/` |
-| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; `signoff --early` passes | CI |
-| Insertion delay from the corner, skew | 600 ps, 100 ps | not measured; the tile's own tree spans 242 to 346 ps | run 004 |
-| SLVT share of cells | 28% | tile 24.6% after its clock tree, top 19.5% after placement | runs 004, 005 |
-| Tile utilization | 58% final | 48.7% after placement (tile 102.8 x 70.2 um) | run 004 |
-| Channels between tiles | 12 um | 9.72 um (die 388.8 x 324.0 um) | run 005 |
-| Static IR drop | 3% a rail (tile 1%, top 2%) | not run | |
-| Top timing on tile models against flat timing | 10 ps | not run | |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +54.8 ps routed (signoff); top -0.2 ps after placement | 007, 005 |
+| Hold at FF | 0 ps | tile +10.0 ps routed (signoff); top not routed | 007 |
+| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; signoff's sdc check passes | 007, CI |
+| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; `signoff --early` passes at both levels | CI |
+| Insertion delay from the corner, skew | 600 ps, 100 ps | top trial tree: 900 ps and 261.5 ps at SS (open) | own-clock-tree |
+| SLVT share of cells | 28% | tile 23.3%, top 19.3%, whole design 22.7% | own-threshold |
+| Tile utilization | 58% final | 53.1% after routing (open) | own-floorplan |
+| Channels between tiles | 12 um | 9.72 um (die 388.8 x 324.0 um, 1.200:1; tile 102.8 x 70.2 um) | own-floorplan |
+| Static IR drop | 3% a rail (tile 1%, top 2%) | tile passes its 1% in signoff; top not routed | 007 |
+| Top on tile models against flat timing | 10 ps | 8.7 to 110 ps on placement parasitics (open) | own-flat-timing |
 | 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | bench |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; coverage and mutants pass at both levels | `make bench` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs; lines 99.2%, branches 99.5%; mutants 28 of 30 and 19 of 20 at the top | CI |
+| Gate simulation | every run on both netlists | tile 12 of 12 after the reset fixes | 007 |
 
 ## Size
 
-The first synthesis and placement give about 23,700 cells a tile (3,279 flops) and 41,200 of the top's own
-(run 005), about 231,000 in all against the planned 206,000. `ITERATIONS` stays at 8, because the requirements
-fix eight tiles and 18 macros. Seven iterations would come nearer the count but would drop a tile and two macros.
-The top's own logic is the main excess: the network's 8,720 delay-line flops each carry an inverter, since
-ASAP7's flops have only an inverted output, and the feeder needs about 5,700 cells for its exact filters.
+The first synthesis gives about 24,600 cells a tile (3,279 flops, 23,251 in the routed tile) and 32,900 of the
+top's own, about 230,000 in all against the planned 206,000. `ITERATIONS` stays at 8, because the requirements
+fix eight tiles and 18 macros, and seven iterations would drop a tile and two macros. The top's own logic is
+the main excess over the plan: the feeder's exact filters take about 7,300 cells and the two 418-bit copies of
+the configuration about 5,400.
 
 ## What is open
 
-- Scan chains are stitched but not yet simulated, and the top's clock tree, routing, GDS and every layout
-  and deck check of `signoff` have not been run at either level.
+Every open item stands in `signoff/pending` with its figure.
+
+- The top's clock tree, routing and GDS, and so every layout, deck and timing check of the top, have not
+  been run. The top's tree does not yet meet 600 ps and 100 ps.
+- The tile's scan enable reaches its clock gate with 322 ps of slew against 320 ps, and `scan_out[0]` has no
+  output buffer.
+- The tile's utilization is 53.1% against 58%, and flat timing differs from the top timed on the tile's views
+  by up to 110 ps.
 - RTL freeze has not been declared.
-- The tile's advance path into its clock gate misses by 12.4 ps after the tree.
 
 ## Using the repository
 
@@ -56,9 +63,10 @@ not part of this repository. The test command is:
 
     make ci
 
-It runs the lock comparison, the reference model's self-test, the vector check, the copy proof, `signoff`'s
-lock, design, bench, coverage and mutant checks at both levels, the tile's flow through global and detailed
-placement with the floorplan check, and `signoff --early` at both levels. `make help` lists the other targets.
+It runs the lock comparison, the reference model's self-test, the vector check, the configuration copy's
+proof, the four-state reset simulation, `signoff`'s lock, design, bench, coverage and mutant checks at both
+levels, the tile's flow through placement with the floorplan and supply checks, and `signoff --early` at both
+levels, in about 20 minutes. `make own-checks` runs the project's own checks on the built layouts, and `make help` lists the other targets.
 
 | Folder | Contents |
 |---|---|
