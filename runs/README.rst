@@ -89,6 +89,16 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 23,251
      - 3,627
+   * - `008 <008_top_current_rtl.rst>`_
+     - top
+     - placement
+     - -6.7
+     - -6.7
+     - +28.6 (ideal clocks)
+     - not recorded
+     - not run
+     - 32,568
+     - 6,557
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed one. Its DRC column gives the router's checker and the kit deck, which found

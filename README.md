@@ -21,7 +21,7 @@ the top's placement or trial clock tree (`scripts/own/`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +54.8 ps routed (signoff); top -0.2 ps after placement | 007, 005 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +54.8 ps routed (signoff); top -6.7 ps after placement, on a scan input | 007, 008 |
 | Hold at FF | 0 ps | tile +10.0 ps routed (signoff); top not routed | 007 |
 | Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; signoff's sdc check passes | 007, CI |
 | Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; `signoff --early` passes at both levels | CI |
