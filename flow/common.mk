@@ -30,6 +30,9 @@ export SKIP_REPORT_METRICS = 1
 # Placement
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Repair slew and load with 10% in hand, because routed wires come out longer than their estimate.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

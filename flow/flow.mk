@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 6
 PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 6
 
 FLOW_SOURCE := $(dir $(lastword $(MAKEFILE_LIST)))
 FLOW_ROOT := $(abspath $(FLOW_SOURCE)..)
@@ -31,28 +33,38 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: $(notdir $(1)) changed"; fi
 endef
 
+# Hash the settings of the config files that come before a stage's heading
+# The configs list their settings by stage, so a stage's stamp hashes everything above the next stage's
+# heading, and a changed route setting reruns routing and what follows it alone.
+settings_before = $(foreach config,$(1),$(shell awk '/^\# $(2)( |$$)/ {exit} {print}' $(config) | sha256sum | cut -c1-16))
+
 FLOW_COMMON := $(FLOW_ROOT)/flow/common.mk
 TILE_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/tvsr_tile*.sv)) $(FLOW_ROOT)/rtl/tvsr_icg.sv
 TOP_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 TILE_CONFIG := $(FLOW_ROOT)/flow/tile/config.mk
 TOP_CONFIG := $(FLOW_ROOT)/flow/top/config.mk
+TILE_SETTINGS := $(FLOW_COMMON) $(TILE_CONFIG)
+TOP_SETTINGS := $(FLOW_COMMON) $(TOP_CONFIG)
 FLOORPLAN_SCRIPT := $(FLOW_ROOT)/flow/floorplan/tvsr_floorplan.py
+SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
 .PHONY: flow-stamps-force
 flow-stamps-force:
 
 # Refinement tile
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-triage tile-check
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-triage tile-check
 
 tile-synth: $(TILE_WORK)/done/synth
 tile-floorplan: $(TILE_WORK)/done/floorplan
 tile-place: $(TILE_WORK)/done/place
 tile-cts: $(TILE_WORK)/done/cts
+tile-route: $(TILE_WORK)/done/route
+tile-final: $(TILE_WORK)/done/final
 tile-views: $(TILE_WORK)/done/views
 
 $(TILE_WORK)/stamps/synth: flow-stamps-force
-	$(call stamp,$@,$(TILE_RTL) $(TILE_CONFIG) $(FLOW_COMMON) $(FLOW_ROOT)/constraints/tvsr_tile.sdc)
+	$(call stamp,$@,$(TILE_RTL) $(FLOW_ROOT)/constraints/tvsr_tile.sdc,$(call settings_before,$(TILE_SETTINGS),Floorplan))
 
 $(TILE_WORK)/done/synth: $(TILE_WORK)/stamps/synth
 	$(call orfs,tile,$(TILE_WORK)) clean_synth
@@ -60,7 +72,7 @@ $(TILE_WORK)/done/synth: $(TILE_WORK)/stamps/synth
 	@mkdir -p $(@D) && touch $@
 
 $(TILE_WORK)/stamps/floorplan: flow-stamps-force $(TILE_WORK)/stamps/synth
-	$(call stamp,$@,$(TILE_WORK)/stamps/synth $(FLOORPLAN_SCRIPT) $(addprefix $(FLOW_ROOT)/flow/scripts/,tile_pins.tcl scan_swap.tcl tile_pdn.tcl))
+	$(call stamp,$@,$(TILE_WORK)/stamps/synth $(FLOORPLAN_SCRIPT) $(addprefix $(SCRIPTS)/,tile_pins.tcl scan_swap.tcl tile_pdn.tcl),$(call settings_before,$(TILE_SETTINGS),Placement))
 
 $(TILE_WORK)/done/floorplan: $(TILE_WORK)/stamps/floorplan $(TILE_WORK)/done/synth
 	$(PYTHON_EXE) $(FLOORPLAN_SCRIPT) tile --stat $(TILE_WORK)/reports/synth_stat.txt \
@@ -70,40 +82,54 @@ $(TILE_WORK)/done/floorplan: $(TILE_WORK)/stamps/floorplan $(TILE_WORK)/done/syn
 	@touch $@
 
 $(TILE_WORK)/stamps/place: flow-stamps-force $(TILE_WORK)/stamps/floorplan
-	$(call stamp,$@,$(TILE_WORK)/stamps/floorplan $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl)
+	$(call stamp,$@,$(TILE_WORK)/stamps/floorplan $(SCRIPTS)/scan_stitch.tcl,$(call settings_before,$(TILE_SETTINGS),Clock tree))
 
 $(TILE_WORK)/done/place: $(TILE_WORK)/stamps/place $(TILE_WORK)/done/floorplan
 	$(call orfs,tile,$(TILE_WORK)) do-place
 	@touch $@
 
 $(TILE_WORK)/stamps/cts: flow-stamps-force $(TILE_WORK)/stamps/place
-	$(call stamp,$@,$(TILE_WORK)/stamps/place $(addprefix $(FLOW_ROOT)/flow/scripts/,pre_cts.tcl post_cts.tcl))
+	$(call stamp,$@,$(TILE_WORK)/stamps/place $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl tile_post_cts.tcl),$(call settings_before,$(TILE_SETTINGS),Routing))
 
 $(TILE_WORK)/done/cts: $(TILE_WORK)/stamps/cts $(TILE_WORK)/done/place
 	$(call orfs,tile,$(TILE_WORK)) do-cts
 	@touch $@
 
-# Tile views for the top, one corner a session, from the tile with its clock tree
-TILE_VIEW_SOURCE ?= 4_cts
+$(TILE_WORK)/stamps/route: flow-stamps-force $(TILE_WORK)/stamps/cts
+	$(call stamp,$@,$(TILE_WORK)/stamps/cts,$(call settings_before,$(TILE_SETTINGS),Final))
 
-$(TILE_WORK)/stamps/views: flow-stamps-force $(TILE_WORK)/stamps/cts
-	$(call stamp,$@,$(TILE_WORK)/stamps/cts $(FLOW_ROOT)/flow/scripts/tile_views.tcl,$(TILE_VIEW_SOURCE))
-
-$(TILE_WORK)/done/views: $(TILE_WORK)/stamps/views $(TILE_WORK)/done/cts
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_views.tcl \
-		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_views.tcl \
-		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/tile_views.tcl \
-		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+$(TILE_WORK)/done/route: $(TILE_WORK)/stamps/route $(TILE_WORK)/done/cts
+	$(call orfs,tile,$(TILE_WORK)) do-route
 	@touch $@
 
-# Timing triage at the slow corner, after placement or with TRIAGE_STAGE=4_cts after the tree
-TRIAGE_STAGE ?= 3_place
+$(TILE_WORK)/stamps/final: flow-stamps-force $(TILE_WORK)/stamps/route
+	$(call stamp,$@,$(TILE_WORK)/stamps/route $(TILE_SETTINGS))
 
-tile-triage: $(TILE_WORK)/done/place
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/triage.py \
-		TRIAGE_STAGE=$(TRIAGE_STAGE) CORNERS=slow RUN_LOG_NAME_STEM=triage_$(TRIAGE_STAGE)
+$(TILE_WORK)/done/final: $(TILE_WORK)/stamps/final $(TILE_WORK)/done/route
+	$(call orfs,tile,$(TILE_WORK)) do-finish
+	$(call orfs,tile,$(TILE_WORK)) do-gds
+	@touch $@
+
+# Tile views for the top, one corner a session, from the routed tile
+$(TILE_WORK)/stamps/views: flow-stamps-force $(TILE_WORK)/stamps/final
+	$(call stamp,$@,$(TILE_WORK)/stamps/final $(SCRIPTS)/tile_views.tcl)
+
+$(TILE_WORK)/done/views: $(TILE_WORK)/stamps/views $(TILE_WORK)/done/final
+	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
+		VIEW_SOURCE=6_final VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
+		VIEW_SOURCE=6_final VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
+		VIEW_SOURCE=6_final VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+	@touch $@
+
+# Timing triage at one corner of one stage (3_place, 4_cts, 5_1_grt or 6_final)
+TRIAGE_STAGE ?= 3_place
+TRIAGE_CORNER ?= slow
+
+tile-triage:
+	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/triage.py TRIAGE_STAGE=$(TRIAGE_STAGE) \
+		TRIAGE_CORNER=$(TRIAGE_CORNER) CORNERS=$(TRIAGE_CORNER) RUN_LOG_NAME_STEM=triage_$(TRIAGE_STAGE)_$(TRIAGE_CORNER)
 
 tile-check: $(TILE_WORK)/done/place
 	openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
@@ -111,14 +137,25 @@ tile-check: $(TILE_WORK)/done/place
 
 # Top level on the tile's views
 
-.PHONY: top-synth top-floorplan top-place top-triage top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-triage top-check
 
 top-synth: $(TOP_WORK)/done/synth
 top-floorplan: $(TOP_WORK)/done/floorplan
 top-place: $(TOP_WORK)/done/place
+top-cts: $(TOP_WORK)/done/cts
+top-route: $(TOP_WORK)/done/route
+top-final: $(TOP_WORK)/done/final
 
-$(TOP_WORK)/stamps/synth: flow-stamps-force $(TILE_WORK)/stamps/views
-	$(call stamp,$@,$(TOP_RTL) $(TOP_CONFIG) $(FLOW_COMMON) $(FLOW_ROOT)/constraints/tvsr_top.sdc $(TILE_WORK)/stamps/views)
+# Register file view without its clock-pin energy
+# The kit's view charges about 5.4 mW at 1 GHz through the clock pins, on top of the 2.0 mW that the power
+# check adds for each macro, so the top reads a copy without that energy.
+REGISTER_FILE_POWER_LIB := $(TOP_WORK)/lib/fakeregfile_128x64.lib
+
+$(REGISTER_FILE_POWER_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SCRIPTS)/strip_clock_power.py
+	$(PYTHON_EXE) $(SCRIPTS)/strip_clock_power.py $< $@
+
+$(TOP_WORK)/stamps/synth: flow-stamps-force $(TILE_WORK)/stamps/views $(REGISTER_FILE_POWER_LIB)
+	$(call stamp,$@,$(TOP_RTL) $(FLOW_ROOT)/constraints/tvsr_top.sdc $(TILE_WORK)/stamps/views $(REGISTER_FILE_POWER_LIB),$(call settings_before,$(TOP_SETTINGS),Floorplan))
 
 $(TOP_WORK)/done/synth: $(TOP_WORK)/stamps/synth $(TILE_WORK)/done/views
 	$(call orfs,top,$(TOP_WORK)) clean_synth
@@ -126,7 +163,7 @@ $(TOP_WORK)/done/synth: $(TOP_WORK)/stamps/synth $(TILE_WORK)/done/views
 	@mkdir -p $(@D) && touch $@
 
 $(TOP_WORK)/stamps/floorplan: flow-stamps-force $(TOP_WORK)/stamps/synth
-	$(call stamp,$@,$(TOP_WORK)/stamps/synth $(FLOORPLAN_SCRIPT) $(addprefix $(FLOW_ROOT)/flow/scripts/,top_floorplan.tcl scan_swap.tcl top_pdn.tcl))
+	$(call stamp,$@,$(TOP_WORK)/stamps/synth $(FLOORPLAN_SCRIPT) $(addprefix $(SCRIPTS)/,top_floorplan.tcl scan_swap.tcl top_pdn.tcl),$(call settings_before,$(TOP_SETTINGS),Placement))
 
 $(TOP_WORK)/done/floorplan: $(TOP_WORK)/stamps/floorplan $(TOP_WORK)/done/synth
 	$(PYTHON_EXE) $(FLOORPLAN_SCRIPT) top --lef $(TILE_WORK)/views/tvsr_tile.lef \
@@ -135,16 +172,47 @@ $(TOP_WORK)/done/floorplan: $(TOP_WORK)/stamps/floorplan $(TOP_WORK)/done/synth
 	@touch $@
 
 $(TOP_WORK)/stamps/place: flow-stamps-force $(TOP_WORK)/stamps/floorplan
-	$(call stamp,$@,$(TOP_WORK)/stamps/floorplan $(FLOW_ROOT)/flow/scripts/top_scan_stitch.tcl)
+	$(call stamp,$@,$(TOP_WORK)/stamps/floorplan $(SCRIPTS)/top_scan_stitch.tcl,$(call settings_before,$(TOP_SETTINGS),Clock tree))
 
 $(TOP_WORK)/done/place: $(TOP_WORK)/stamps/place $(TOP_WORK)/done/floorplan
 	$(call orfs,top,$(TOP_WORK)) do-place
 	@touch $@
 
-top-triage: $(TOP_WORK)/done/place
-	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/triage.py \
-		TRIAGE_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=triage_3_place
+$(TOP_WORK)/stamps/cts: flow-stamps-force $(TOP_WORK)/stamps/place
+	$(call stamp,$@,$(TOP_WORK)/stamps/place $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl top_pre_cts.tcl top_post_cts.tcl),$(call settings_before,$(TOP_SETTINGS),Routing))
+
+$(TOP_WORK)/done/cts: $(TOP_WORK)/stamps/cts $(TOP_WORK)/done/place
+	$(call orfs,top,$(TOP_WORK)) do-cts
+	@touch $@
+
+$(TOP_WORK)/stamps/route: flow-stamps-force $(TOP_WORK)/stamps/cts
+	$(call stamp,$@,$(TOP_WORK)/stamps/cts,$(call settings_before,$(TOP_SETTINGS),Final))
+
+$(TOP_WORK)/done/route: $(TOP_WORK)/stamps/route $(TOP_WORK)/done/cts
+	$(call orfs,top,$(TOP_WORK)) do-route
+	@touch $@
+
+$(TOP_WORK)/stamps/final: flow-stamps-force $(TOP_WORK)/stamps/route $(TILE_WORK)/stamps/final
+	$(call stamp,$@,$(TOP_WORK)/stamps/route $(TILE_WORK)/stamps/final $(TOP_SETTINGS) $(SCRIPTS)/upper_layers_rc.tcl)
+
+$(TOP_WORK)/done/final: $(TOP_WORK)/stamps/final $(TOP_WORK)/done/route $(TILE_WORK)/done/final
+	$(call orfs,top,$(TOP_WORK)) do-finish
+	$(call orfs,top,$(TOP_WORK)) do-gds
+	@touch $@
+
+top-triage:
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/triage.py TRIAGE_STAGE=$(TRIAGE_STAGE) \
+		TRIAGE_CORNER=$(TRIAGE_CORNER) CORNERS=$(TRIAGE_CORNER) RUN_LOG_NAME_STEM=triage_$(TRIAGE_STAGE)_$(TRIAGE_CORNER)
 
 top-check: $(TOP_WORK)/done/place
 	openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
 		--odb $(TOP_WORK)/results/3_place.odb --plan $(TOP_WORK)/plan/plan.json --config $(TOP_CONFIG)
+
+# Sign-off of each level, the tile first
+.PHONY: signoff-tile signoff-top
+
+signoff-tile: tile-final tile-views
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
+
+signoff-top: top-final
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_top.toml -j $(SIGNOFF_JOBS) --out build/flow_top/signoff_full

@@ -36,11 +36,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # Replace the output's tie cell by the last flop
+  # Replace the output's tie cell by a buffer after the last flop
+  # The last flop's output also feeds its own logic, and a port that switches needs a buffer of its own.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$output getNet]
   $output disconnect
-  $output connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $output connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $members end 2] getLocation]
+  $buffer setPlacementStatus PLACED
   if {[llength [$tie_net getBTerms]] == 0} {
     foreach iterm [$tie_net getITerms] {
       set tie [$iterm getInst]

@@ -12,11 +12,19 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed tile before the constraints, so that port budgets count from its real clock arrival
+set routed [string match 6_* $stage]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 
 # Constraints without port drivers
 # write_timing_model counts the clock port's driver into every arc, so the view is written without it.
 set ::env(TIMING_MODEL_VIEW) 1
-if {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* $stage]} {
+if {![string match 3_* $stage]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC_FILE)
@@ -24,9 +32,10 @@ read_sdc $::env(FLOW_SDC_FILE)
 # Leave the derates to the top, which applies them to the view's arcs
 unset_timing_derate
 
-# Parasitics from placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Estimate parasitics of an unrouted tile
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 # Timing model and abstract
 set_clock_latency -source 0 [all_clocks]

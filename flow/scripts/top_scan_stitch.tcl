@@ -52,7 +52,8 @@ proc serpentine {insts} {
   return $ordered
 }
 
-# Link a chain from its head through the flops to its output port
+# Link a chain from its head through the flops and a port buffer to its output port
+# The last flop's output also feeds its own logic, and a port that switches needs a buffer of its own.
 proc link_chain {block head flops output} {
   set previous $head
   foreach inst $flops {
@@ -62,7 +63,14 @@ proc link_chain {block head flops output} {
   set port [$block findBTerm $output]
   set tie_net [$port getNet]
   $port disconnect
-  $port connect $previous
+  regsub -all {\W} $output _ stem
+  set port_net [odb::dbNet_create $block "${stem}port"]
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $flops end] getLocation]
+  $buffer setPlacementStatus PLACED
   if {[llength [$tie_net getBTerms]] == 0} {
     foreach iterm [$tie_net getITerms] {
       set tie [$iterm getInst]

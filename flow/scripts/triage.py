@@ -1,5 +1,5 @@
 """Timing triage"""
-# Run in the flow's environment: make -C $FLOW_HOME ... run RUN_SCRIPT=flow/scripts/triage.py TRIAGE_STAGE=3_place
+# Run in the flow's environment: make tile-triage TRIAGE_STAGE=4_cts TRIAGE_CORNER=fast
 
 import os
 import re
@@ -10,20 +10,30 @@ from openroad import Design, Tech
 PATHS = 10
 
 stage = os.environ.get("TRIAGE_STAGE", "3_place")
+corner = os.environ.get("TRIAGE_CORNER", "slow")
 results = os.environ["RESULTS_DIR"]
-report_path = os.path.join(os.environ["REPORTS_DIR"], f"triage_{stage}.txt")
+report_path = os.path.join(os.environ["REPORTS_DIR"], f"triage_{stage}_{corner}.txt")
 
-# Load the slow corner alone
+# Load one corner alone
 tech = Tech()
-for lib in os.environ["SLOW_LIB_FILES"].split():
+for lib in os.environ[f"{corner.upper()}_LIB_FILES"].split():
     tech.readLiberty(lib)
 design = Design(tech)
 design.readDb(os.path.join(results, f"{stage}.odb"))
 if stage[0] >= "4":
     design.evalTclString("set ::clock_tree_built 1")
-design.evalTclString(f"read_sdc {os.environ['FLOW_SDC_FILE']}")
 design.evalTclString(f"source {os.environ['PLATFORM_DIR']}/setRC.tcl")
-design.evalTclString("estimate_parasitics -placement")
+
+# Parasitics of the stage: extracted after routing, from the global routes, or from placement
+# Extracted parasitics come first, so that the port budgets count from the routed clock arrival.
+if stage.startswith("6_"):
+    design.evalTclString(f"read_spef {os.path.join(results, '6_final.spef')}")
+design.evalTclString(f"read_sdc {os.environ['FLOW_SDC_FILE']}")
+if stage.startswith("5_"):
+    design.evalTclString("estimate_parasitics -global_routing")
+elif not stage.startswith("6_"):
+    design.evalTclString("set_wire_rc -clock -layer M5")
+    design.evalTclString("estimate_parasitics -placement")
 
 
 def tcl(command):
@@ -81,7 +91,7 @@ area = 0.0
 block = design.getBlock()
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAPCELL"):
+    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP") or master.getName().startswith("TAPCELL"):
         continue
     flavors[master.getName().rsplit("_", 1)[-1]] += 1
     area += master.getWidth() * master.getHeight() / block.getDbUnitsPerMicron() ** 2
@@ -89,7 +99,7 @@ cells = sum(flavors.values())
 shares = ", ".join(f"{name} {count / cells:.1%}" for name, count in sorted(flavors.items()))
 
 lines = [
-    f"Timing triage of {stage} at the slow corner",
+    f"Timing triage of {stage} at the {corner} corner",
     "",
     f"WNS {wns:.1f} ps, TNS {tns:.1f} ps, failing endpoints {failing}, worst hold {hold:.1f} ps",
     f"{cells} standard cells, {area:.0f} um2; threshold voltages: {shares}",

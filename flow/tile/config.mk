@@ -29,4 +29,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/tile_post_cts.tcl
+# Hold inside the tile read 4 to 6 ps worse in flat timing than alone, so the tile keeps 5 ps more.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+# Plain fillers of each flavor, since a gap takes the filler of its neighbors' implant. The decap cells carry
+# M1 shapes that a routed wire can run beside, and the override keeps the platform from appending them.
+override export FILL_CELLS = $(foreach flavor,L R SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))

@@ -9,14 +9,17 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tvsr_top.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Register files and the hardened tile
-# The tile is a black box here, timed by the views written from its own placed database.
+# The tile is a black box here, timed by the views written from its own routed database.
 TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_tile/views
-REGISTER_FILE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The register file's view is the flow's own copy without clock-pin energy (flow/scripts/strip_clock_power.py).
+REGISTER_FILE_LIB = $(WORK_HOME)/lib/fakeregfile_128x64.lib
+TILE_LAYOUT ?= $(PROJECT_DIR)/build/flow_tile/results/6_final.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tvsr_tile.lef
 export ADDITIONAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_fast.lib
 export ADDITIONAL_TYPICAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_typical.lib
+export ADDITIONAL_GDS = $(TILE_LAYOUT)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
@@ -40,8 +43,14 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+# The tree builder balances each tile's clock pin by the insertion delay that its view states.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
+
+# Routing
+# Plain fillers of each flavor, since a gap takes the filler of its neighbors' implant. The decap cells carry
+# M1 shapes that a routed wire can run beside, and the override keeps the platform from appending them.
+override export FILL_CELLS = $(foreach flavor,L R SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

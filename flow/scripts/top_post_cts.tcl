@@ -1,0 +1,194 @@
+# Register file clocks on the register tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# Clock lead of the register files at the fast corner
+# The register files need 50 ps of hold on every input, and 10 ps of uncertainty comes on top. An RVT
+# driver gives about 40 ps of clock-to-output at the fast corner, so the macro clock is set 40 ps ahead of
+# the registers there, which leaves the rest to a few hold buffers. The lead about doubles at the slow corner.
+set lead 40.0
+set ::buffer_delay 15.0
+set ::reach [ord::microns_to_dbu 150.0]
+
+# Make the drivers of register file inputs RVT
+set macro_inputs {}
+dict for {name clocks} $::register_file_clocks {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin name] ni {rclk wclk}} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+set swapped 0
+foreach start [get_fanin -to $macro_inputs -startpoints_only -flat] {
+  if {![get_property $start is_register_clock]} {
+    continue
+  }
+  set cell [get_cells -of_objects $start]
+  set master [get_property $cell ref_name]
+  if {[regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} rvt] && [get_lib_cells -quiet */$rvt] ne ""} {
+    replace_cell $cell $rvt
+    incr swapped
+  }
+}
+puts "cts: $swapped register file drivers made RVT"
+
+# Nets of the free register tree
+# A tap is a tree buffer that the clock port reaches through buffers alone, so no clock gate is behind it,
+# and whose loads are flops, buffers of the same kind, and the tree's dummy loads.
+estimate_parasitics -placement
+proc register_tree_net {net} {
+  global register_tree_memo
+  set name [$net getName]
+  if {[info exists register_tree_memo($name)]} {
+    return $register_tree_memo($name)
+  }
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match BUF* [$master getName]]} {
+      if {![register_tree_net [$output getNet]]} {
+        set only_registers 0
+      }
+    } elseif {![$master isSequential] || [string match ICG* [$master getName]]} {
+      set only_registers 0
+    }
+  }
+  set register_tree_memo($name) $only_registers
+  return $only_registers
+}
+set taps {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend nets $output
+    if {[register_tree_net $output]} {
+      lappend taps $inst
+    }
+  }
+}
+puts "cts: [llength $taps] taps on the register tree"
+
+# Arrival of the core clock at the fast corner, from the signoff constraints' own measure
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+proc fast_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
+  if {![dict exists $times clk fast]} {
+    return {}
+  }
+  return [sta::time_sta_ui [dict get $times clk fast]]
+}
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival clk fast]
+set target [expr {$register_mean - $lead}]
+puts [format "cts: registers at %.1f ps at the fast corner, register file clocks planned at %.1f ps" $register_mean $target]
+
+# Give each register file a clock buffer of its own beside its clock pins
+set offset [ord::microns_to_dbu 4.0]
+set index 0
+dict for {name clocks} $::register_file_clocks {
+  set macro [$block findInst $name]
+  set pin_box [[$macro findITerm [lindex $clocks 0 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$macro getBBox]
+  set buffer_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $offset : [$box xMax] + $offset}]
+  set buffer [odb::dbInst_create $block $clock_buffer "register_file_clkbuf_$index"]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block "register_file_clk_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  foreach clock $clocks {
+    [$macro findITerm [lindex $clock 0]] connect $clock_net
+  }
+  dict set register_file_buffers $name $buffer
+  incr index
+}
+global_connect
+
+# Hang a register file's buffer on a tap of the register tree
+# Taps within reach are tried in the order of their estimated arrival at the macro (tap, wire and buffer),
+# and the first whose measured arrival lands within the tolerance of the plan is kept, else the closest.
+proc hang_register_file {name buffer taps target} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set ranked {}
+  foreach tap $taps {
+    lassign [$tap getLocation] x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    set arrival [fast_arrival [get_pins [$tap getName]/Y]]
+    if {$distance > $::reach || $arrival eq {}} {
+      continue
+    }
+    set estimate [expr {$arrival + $::buffer_delay + $::wire_delay * [ord::dbu_to_microns $distance]}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $tap]
+  }
+  if {$ranked eq {}} {
+    error "cts: no register tree buffer within reach of $name"
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    set tap [lindex $candidate 1]
+    $input connect [[$tap findITerm Y] getNet]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set miss [expr {abs([fast_arrival [get_pins $name/rclk]] - $target)}]
+    if {$best eq {} || $miss < [lindex $best 0]} {
+      set best [list $miss $tap]
+    }
+    if {$miss <= $::tolerance} {
+      return
+    }
+    $input disconnect
+  }
+  $input connect [[[lindex $best 1] findITerm Y] getNet]
+}
+
+# Hang every register file, then once more those that later taps pushed off the plan
+set ::wire_delay 0.15
+set ::tolerance 8.0
+dict for {name buffer} $register_file_buffers {
+  hang_register_file $name $buffer $taps $target
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {name buffer} $register_file_buffers {
+  if {abs([fast_arrival [get_pins $name/rclk]] - $target) > $::tolerance} {
+    hang_register_file $name $buffer $taps $target
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# Report where each register file is clocked
+sta::worst_slack_cmd max
+dict for {name clocks} $::register_file_clocks {
+  puts [format "cts: %s clocked at %.1f ps at the fast corner" $name [fast_arrival [get_pins $name/rclk]]]
+}
+
+# Port budgets and repair
+source $::env(FLOW_DIR)/scripts/post_cts.tcl
