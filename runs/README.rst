@@ -89,7 +89,27 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 23,251
      - 3,627
-   * - `008 <008_top_current_rtl.rst>`_
+   * - `006 <006_tile_routed.rst>`_
+     - tile
+     - clock tree fed at the gate, routing
+     - see 007
+     - not recorded
+     - not recorded
+     - routed
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - `008 <008_tile_signoff.rst>`_
+     - tile
+     - GDS, whole sign-off run (every check passes)
+     - +43.0
+     - 0
+     - +10.9
+     - routed
+     - 0 (router), deck: stock rules only
+     - 26,561
+     - 3,633
+   * - `009 <009_top_current_rtl.rst>`_
      - top
      - placement
      - -6.7

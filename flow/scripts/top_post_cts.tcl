@@ -10,7 +10,7 @@ set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 # the registers there, which leaves the rest to a few hold buffers. The lead about doubles at the slow corner.
 set lead 40.0
 set ::buffer_delay 15.0
-set ::reach [ord::microns_to_dbu 150.0]
+set ::reach [ord::microns_to_dbu 200.0]
 
 # Make the drivers of register file inputs RVT
 set macro_inputs {}

@@ -1,4 +1,4 @@
-008: top placed on the current RTL
+009: top placed on the current RTL
 ==================================
 
 The top was synthesized and placed again after the tiles' registered advance, the inverter-free delay
@@ -20,7 +20,7 @@ rest on the tile's views and on placement parasitics, so they are estimates.
 
    * - Figure
      - Run 005
-     - Run 008
+     - Run 009
    * - WNS (ps)
      - -0.2
      - -6.7
