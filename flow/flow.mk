@@ -172,7 +172,7 @@ $(TOP_WORK)/done/floorplan: $(TOP_WORK)/stamps/floorplan $(TOP_WORK)/done/synth
 	@touch $@
 
 $(TOP_WORK)/stamps/place: flow-stamps-force $(TOP_WORK)/stamps/floorplan
-	$(call stamp,$@,$(TOP_WORK)/stamps/floorplan $(SCRIPTS)/top_scan_stitch.tcl,$(call settings_before,$(TOP_SETTINGS),Clock tree))
+	$(call stamp,$@,$(TOP_WORK)/stamps/floorplan $(SCRIPTS)/top_scan_stitch.tcl $(SCRIPTS)/port_buffers.tcl,$(call settings_before,$(TOP_SETTINGS),Clock tree))
 
 $(TOP_WORK)/done/place: $(TOP_WORK)/stamps/place $(TOP_WORK)/done/floorplan
 	$(call orfs,top,$(TOP_WORK)) do-place
@@ -195,9 +195,12 @@ $(TOP_WORK)/done/route: $(TOP_WORK)/stamps/route $(TOP_WORK)/done/cts
 $(TOP_WORK)/stamps/final: flow-stamps-force $(TOP_WORK)/stamps/route $(TILE_WORK)/stamps/final
 	$(call stamp,$@,$(TOP_WORK)/stamps/route $(TILE_WORK)/stamps/final $(TOP_SETTINGS) $(SCRIPTS)/upper_layers_rc.tcl)
 
+# The supply feed points under the bump pads follow the grid, for power.sources in signoff/tvsr_top.toml.
 $(TOP_WORK)/done/final: $(TOP_WORK)/stamps/final $(TOP_WORK)/done/route $(TILE_WORK)/done/final
 	$(call orfs,top,$(TOP_WORK)) do-finish
 	$(call orfs,top,$(TOP_WORK)) do-gds
+	openroad -python -exit $(SCRIPTS)/power_sources.py --odb $(TOP_WORK)/results/6_final.odb \
+		--out $(TOP_WORK)/power_sources.toml
 	@touch $@
 
 top-triage:

@@ -66,7 +66,7 @@ module tvsr_apb (
   logic [12:1] c_height;
   logic [3:0]  weight_shift;
   logic [7:0]  knot [17];
-  logic [27:0] iteration [8];
+  logic [223:0] iteration;
 
   // Release reset on pclk
   tvsr_sync2 u_reset_sync (
@@ -155,7 +155,7 @@ module tvsr_apb (
         read_value[7:0] = knot[i];
     for (int k = 0; k < 8; k++)
       if (select_iteration[k])
-        read_value[27:0] = iteration[k];
+        read_value[27:0] = iteration[28 * k +: 28];
   end
 
   // Hold writes while the core copies
@@ -271,9 +271,9 @@ module tvsr_apb (
   for (genvar k = 0; k < 8; k++) begin : g_iteration
     always_ff @(posedge pclk) begin
       if (!reset_n)
-        iteration[k] <= {12'd32, 8'd64, 8'd32};
+        iteration[28 * k +: 28] <= {12'd32, 8'd64, 8'd32};
       else if (write_enable && select_iteration[k])
-        iteration[k] <= pwdata[27:0];
+        iteration[28 * k +: 28] <= pwdata[27:0];
     end
   end
 
@@ -288,8 +288,6 @@ module tvsr_apb (
     assign apb_cfg[58 + 8 * i +: 8] = knot[i];
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_iteration_bundle
-    assign apb_cfg[194 + 28 * k +: 28] = iteration[k];
-  end
+  assign apb_cfg[417:194] = iteration;
 
 endmodule

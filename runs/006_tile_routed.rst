@@ -1,5 +1,5 @@
-006 and 007: tile clock gate feed and first routing
-====================================================
+006: tile clock gate feed and first routing
+===========================================
 
 The tile's tree came out at 242 to 346 ps in run 004, above the 250 ps that the tile may take. The
 tree builder takes the pipeline's clock gate for a macro and gives it a tree of its own, two BUFx24
@@ -75,9 +75,10 @@ is gone, and the worst path is the slot select into the horizontal gradient, 16 
      - 54%
      - 53%
 
-The first sign-off run on run 007 (``build/flow_tile/signoff_run007``) failed two electrical items::
+The first sign-off run on run 007 (``build/flow_tile/signoff_run007``, record 007) failed two electrical
+items among others::
 
     fail slew/func/SS: 1 pins over; worst u_pipe_gate/u_cell/SE 0.3222 ns (at most 0.32)
     fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
 
-Record 008 gives the fix. Every other check passed, drc on 36 of 88 windows.
+Record 008 gives their fix, and record 007 the run's other failures.

@@ -3,7 +3,8 @@ Runs
 
 Every run of the physical flow that decided something has a record beside this file. Slack is the
 triage script's figure at the slow corner (``flow/scripts/triage.py``), on placement parasitics and
-with the slow corner loaded alone. Cell counts leave out tap and end cells. Top-level figures rest
+with the slow corner loaded alone, and for a run with a sign-off result it is sign-off's worst over
+every mode and corner. Cell counts leave out tap and end cells. Top-level figures rest
 on the tile's timing views and on the register file's typical-only model, so they are estimates.
 
 .. list-table::
@@ -119,7 +120,27 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not run
      - 32,568
      - 6,557
+   * - `010 <010_top_clock_tree.rst>`_
+     - top
+     - clock tree
+     - -152.3 (scan output)
+     - -9,534
+     - +8.5 (flow, both corners)
+     - not run
+     - not run
+     - 42,815 before repair
+     - not recorded
+   * - `011 <011_top_routed.rst>`_
+     - top
+     - GDS, whole sign-off run
+     - -12.4 (scan output)
+     - -12.4
+     - -12.7 (FF)
+     - 0 overflow
+     - 0 (router), deck: stock rules only
+     - 44,572
+     - 7,806
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
-the first routed one. Its DRC column gives the router's checker and the kit deck, which found
-markers only in rules that stock blocks also break.
+the first routed tile and run 011 the first routed top. For routed runs the DRC column gives the
+router's checker and the kit deck, which found markers only in rules that stock blocks also break.

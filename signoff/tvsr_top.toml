@@ -42,9 +42,32 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
 
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.commit", "u_cfg.copy_req", "u_cfg.error_count"]
+reason = "the acknowledge and COMMIT enter the core, and the copy request and the error toggles enter the APB domain, each through a tvsr_sync2 pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.y_width", "u_apb.y_height", "u_apb.c_width", "u_apb.c_height", "u_apb.weight_shift", "u_apb.knot", "u_apb.iteration"]
+to = ["u_cfg.stage_*"]
+reason = "the register bundle holds still while the acknowledge stands; the core loads its staging registers only in the state that the synchronized acknowledge starts, and applies them only if the acknowledge stood unbroken for 12 cycles after"
+
+# Register bits that no register holds
+[[allow]]
+what = "constant_output"
+names = ["prdata[29]", "prdata[31]"]
+reason = "no register has bit 29 or 31, and the ID value 0x54565352 holds 0 in both, so these read bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register has a bit above 27 (ITER_k ends at CLIP in bits 27:16), so these write bits are ignored"
+
 # Supply feed points
 # Points along the M9 straps under each 16 um bump pad of the SoC's 50 um bump grid, written by
 # flow/scripts/power_sources.py from the top's grid.
 [power]
-sources.VDD = [["M9", 19.580, 3.500], ["M9", 19.580, 6.500], ["M9", 19.580, 9.500], ["M9", 19.580, 12.500], ["M9", 19.580, 15.500], ["M9", 19.580, 50.500], ["M9", 19.580, 53.500], ["M9", 19.580, 56.500], ["M9", 19.580, 59.500], ["M9", 19.580, 62.500], ["M9", 19.580, 65.500], ["M9", 19.580, 100.500], ["M9", 19.580, 103.500], ["M9", 19.580, 106.500], ["M9", 19.580, 109.500], ["M9", 19.580, 112.500], ["M9", 19.580, 115.500], ["M9", 19.580, 150.500], ["M9", 19.580, 153.500], ["M9", 19.580, 156.500], ["M9", 19.580, 159.500], ["M9", 19.580, 162.500], ["M9", 19.580, 165.500], ["M9", 19.580, 200.500], ["M9", 19.580, 203.500], ["M9", 19.580, 206.500], ["M9", 19.580, 209.500], ["M9", 19.580, 212.500], ["M9", 19.580, 215.500], ["M9", 19.580, 250.500], ["M9", 19.580, 253.500], ["M9", 19.580, 256.500], ["M9", 19.580, 259.500], ["M9", 19.580, 262.500], ["M9", 19.580, 265.500], ["M9", 19.580, 300.500], ["M9", 19.580, 303.500], ["M9", 19.580, 306.500], ["M9", 19.580, 309.500], ["M9", 19.580, 312.500], ["M9", 19.580, 315.500], ["M9", 69.580, 3.500], ["M9", 69.580, 6.500], ["M9", 69.580, 9.500], ["M9", 69.580, 12.500], ["M9", 69.580, 15.500], ["M9", 69.580, 50.500], ["M9", 69.580, 53.500], ["M9", 69.580, 56.500], ["M9", 69.580, 59.500], ["M9", 69.580, 62.500], ["M9", 69.580, 65.500], ["M9", 69.580, 100.500], ["M9", 69.580, 103.500], ["M9", 69.580, 106.500], ["M9", 69.580, 109.500], ["M9", 69.580, 112.500], ["M9", 69.580, 115.500], ["M9", 69.580, 150.500], ["M9", 69.580, 153.500], ["M9", 69.580, 156.500], ["M9", 69.580, 159.500], ["M9", 69.580, 162.500], ["M9", 69.580, 165.500], ["M9", 69.580, 200.500], ["M9", 69.580, 203.500], ["M9", 69.580, 206.500], ["M9", 69.580, 209.500], ["M9", 69.580, 212.500], ["M9", 69.580, 215.500], ["M9", 69.580, 250.500], ["M9", 69.580, 253.500], ["M9", 69.580, 256.500], ["M9", 69.580, 259.500], ["M9", 69.580, 262.500], ["M9", 69.580, 265.500], ["M9", 69.580, 300.500], ["M9", 69.580, 303.500], ["M9", 69.580, 306.500], ["M9", 69.580, 309.500], ["M9", 69.580, 312.500], ["M9", 69.580, 315.500], ["M9", 119.580, 3.500], ["M9", 119.580, 6.500], ["M9", 119.580, 9.500], ["M9", 119.580, 12.500], ["M9", 119.580, 15.500], ["M9", 119.580, 50.500], ["M9", 119.580, 53.500], ["M9", 119.580, 56.500], ["M9", 119.580, 59.500], ["M9", 119.580, 62.500], ["M9", 119.580, 65.500], ["M9", 119.580, 100.500], ["M9", 119.580, 103.500], ["M9", 119.580, 106.500], ["M9", 119.580, 109.500], ["M9", 119.580, 112.500], ["M9", 119.580, 115.500], ["M9", 119.580, 150.500], ["M9", 119.580, 153.500], ["M9", 119.580, 156.500], ["M9", 119.580, 159.500], ["M9", 119.580, 162.500], ["M9", 119.580, 165.500], ["M9", 119.580, 200.500], ["M9", 119.580, 203.500], ["M9", 119.580, 206.500], ["M9", 119.580, 209.500], ["M9", 119.580, 212.500], ["M9", 119.580, 215.500], ["M9", 119.580, 250.500], ["M9", 119.580, 253.500], ["M9", 119.580, 256.500], ["M9", 119.580, 259.500], ["M9", 119.580, 262.500], ["M9", 119.580, 265.500], ["M9", 119.580, 300.500], ["M9", 119.580, 303.500], ["M9", 119.580, 306.500], ["M9", 119.580, 309.500], ["M9", 119.580, 312.500], ["M9", 119.580, 315.500], ["M9", 169.580, 3.500], ["M9", 169.580, 6.500], ["M9", 169.580, 9.500], ["M9", 169.580, 12.500], ["M9", 169.580, 15.500], ["M9", 169.580, 50.500], ["M9", 169.580, 53.500], ["M9", 169.580, 56.500], ["M9", 169.580, 59.500], ["M9", 169.580, 62.500], ["M9", 169.580, 65.500], ["M9", 169.580, 100.500], ["M9", 169.580, 103.500], ["M9", 169.580, 106.500], ["M9", 169.580, 109.500], ["M9", 169.580, 112.500], ["M9", 169.580, 115.500], ["M9", 169.580, 150.500], ["M9", 169.580, 153.500], ["M9", 169.580, 156.500], ["M9", 169.580, 159.500], ["M9", 169.580, 162.500], ["M9", 169.580, 165.500], ["M9", 169.580, 200.500], ["M9", 169.580, 203.500], ["M9", 169.580, 206.500], ["M9", 169.580, 209.500], ["M9", 169.580, 212.500], ["M9", 169.580, 215.500], ["M9", 169.580, 250.500], ["M9", 169.580, 253.500], ["M9", 169.580, 256.500], ["M9", 169.580, 259.500], ["M9", 169.580, 262.500], ["M9", 169.580, 265.500], ["M9", 169.580, 300.500], ["M9", 169.580, 303.500], ["M9", 169.580, 306.500], ["M9", 169.580, 309.500], ["M9", 169.580, 312.500], ["M9", 169.580, 315.500], ["M9", 219.580, 3.500], ["M9", 219.580, 6.500], ["M9", 219.580, 9.500], ["M9", 219.580, 12.500], ["M9", 219.580, 15.500], ["M9", 219.580, 50.500], ["M9", 219.580, 53.500], ["M9", 219.580, 56.500], ["M9", 219.580, 59.500], ["M9", 219.580, 62.500], ["M9", 219.580, 65.500], ["M9", 219.580, 100.500], ["M9", 219.580, 103.500], ["M9", 219.580, 106.500], ["M9", 219.580, 109.500], ["M9", 219.580, 112.500], ["M9", 219.580, 115.500], ["M9", 219.580, 150.500], ["M9", 219.580, 153.500], ["M9", 219.580, 156.500], ["M9", 219.580, 159.500], ["M9", 219.580, 162.500], ["M9", 219.580, 165.500], ["M9", 219.580, 200.500], ["M9", 219.580, 203.500], ["M9", 219.580, 206.500], ["M9", 219.580, 209.500], ["M9", 219.580, 212.500], ["M9", 219.580, 215.500], ["M9", 219.580, 250.500], ["M9", 219.580, 253.500], ["M9", 219.580, 256.500], ["M9", 219.580, 259.500], ["M9", 219.580, 262.500], ["M9", 219.580, 265.500], ["M9", 219.580, 300.500], ["M9", 219.580, 303.500], ["M9", 219.580, 306.500], ["M9", 219.580, 309.500], ["M9", 219.580, 312.500], ["M9", 219.580, 315.500], ["M9", 269.580, 3.500], ["M9", 269.580, 6.500], ["M9", 269.580, 9.500], ["M9", 269.580, 12.500], ["M9", 269.580, 15.500], ["M9", 269.580, 50.500], ["M9", 269.580, 53.500], ["M9", 269.580, 56.500], ["M9", 269.580, 59.500], ["M9", 269.580, 62.500], ["M9", 269.580, 65.500], ["M9", 269.580, 100.500], ["M9", 269.580, 103.500], ["M9", 269.580, 106.500], ["M9", 269.580, 109.500], ["M9", 269.580, 112.500], ["M9", 269.580, 115.500], ["M9", 269.580, 150.500], ["M9", 269.580, 153.500], ["M9", 269.580, 156.500], ["M9", 269.580, 159.500], ["M9", 269.580, 162.500], ["M9", 269.580, 165.500], ["M9", 269.580, 200.500], ["M9", 269.580, 203.500], ["M9", 269.580, 206.500], ["M9", 269.580, 209.500], ["M9", 269.580, 212.500], ["M9", 269.580, 215.500], ["M9", 269.580, 250.500], ["M9", 269.580, 253.500], ["M9", 269.580, 256.500], ["M9", 269.580, 259.500], ["M9", 269.580, 262.500], ["M9", 269.580, 265.500], ["M9", 269.580, 300.500], ["M9", 269.580, 303.500], ["M9", 269.580, 306.500], ["M9", 269.580, 309.500], ["M9", 269.580, 312.500], ["M9", 269.580, 315.500], ["M9", 319.580, 3.500], ["M9", 319.580, 6.500], ["M9", 319.580, 9.500], ["M9", 319.580, 12.500], ["M9", 319.580, 15.500], ["M9", 319.580, 50.500], ["M9", 319.580, 53.500], ["M9", 319.580, 56.500], ["M9", 319.580, 59.500], ["M9", 319.580, 62.500], ["M9", 319.580, 65.500], ["M9", 319.580, 100.500], ["M9", 319.580, 103.500], ["M9", 319.580, 106.500], ["M9", 319.580, 109.500], ["M9", 319.580, 112.500], ["M9", 319.580, 115.500], ["M9", 319.580, 150.500], ["M9", 319.580, 153.500], ["M9", 319.580, 156.500], ["M9", 319.580, 159.500], ["M9", 319.580, 162.500], ["M9", 319.580, 165.500], ["M9", 319.580, 200.500], ["M9", 319.580, 203.500], ["M9", 319.580, 206.500], ["M9", 319.580, 209.500], ["M9", 319.580, 212.500], ["M9", 319.580, 215.500], ["M9", 319.580, 250.500], ["M9", 319.580, 253.500], ["M9", 319.580, 256.500], ["M9", 319.580, 259.500], ["M9", 319.580, 262.500], ["M9", 319.580, 265.500], ["M9", 319.580, 300.500], ["M9", 319.580, 303.500], ["M9", 319.580, 306.500], ["M9", 319.580, 309.500], ["M9", 319.580, 312.500], ["M9", 319.580, 315.500], ["M9", 369.580, 3.500], ["M9", 369.580, 6.500], ["M9", 369.580, 9.500], ["M9", 369.580, 12.500], ["M9", 369.580, 15.500], ["M9", 369.580, 50.500], ["M9", 369.580, 53.500], ["M9", 369.580, 56.500], ["M9", 369.580, 59.500], ["M9", 369.580, 62.500], ["M9", 369.580, 65.500], ["M9", 369.580, 100.500], ["M9", 369.580, 103.500], ["M9", 369.580, 106.500], ["M9", 369.580, 109.500], ["M9", 369.580, 112.500], ["M9", 369.580, 115.500], ["M9", 369.580, 150.500], ["M9", 369.580, 153.500], ["M9", 369.580, 156.500], ["M9", 369.580, 159.500], ["M9", 369.580, 162.500], ["M9", 369.580, 165.500], ["M9", 369.580, 200.500], ["M9", 369.580, 203.500], ["M9", 369.580, 206.500], ["M9", 369.580, 209.500], ["M9", 369.580, 212.500], ["M9", 369.580, 215.500], ["M9", 369.580, 250.500], ["M9", 369.580, 253.500], ["M9", 369.580, 256.500], ["M9", 369.580, 259.500], ["M9", 369.580, 262.500], ["M9", 369.580, 265.500], ["M9", 369.580, 300.500], ["M9", 369.580, 303.500], ["M9", 369.580, 306.500], ["M9", 369.580, 309.500], ["M9", 369.580, 312.500], ["M9", 369.580, 315.500]]
+sources.VDD = [["M9", 13.330, 3.500], ["M9", 13.330, 6.500], ["M9", 13.330, 9.500], ["M9", 13.330, 12.500], ["M9", 13.330, 15.500], ["M9", 13.330, 50.500], ["M9", 13.330, 53.500], ["M9", 13.330, 56.500], ["M9", 13.330, 59.500], ["M9", 13.330, 62.500], ["M9", 13.330, 65.500], ["M9", 13.330, 100.500], ["M9", 13.330, 103.500], ["M9", 13.330, 106.500], ["M9", 13.330, 109.500], ["M9", 13.330, 112.500], ["M9", 13.330, 115.500], ["M9", 13.330, 150.500], ["M9", 13.330, 153.500], ["M9", 13.330, 156.500], ["M9", 13.330, 159.500], ["M9", 13.330, 162.500], ["M9", 13.330, 165.500], ["M9", 13.330, 200.500], ["M9", 13.330, 203.500], ["M9", 13.330, 206.500], ["M9", 13.330, 209.500], ["M9", 13.330, 212.500], ["M9", 13.330, 215.500], ["M9", 13.330, 250.500], ["M9", 13.330, 253.500], ["M9", 13.330, 256.500], ["M9", 13.330, 259.500], ["M9", 13.330, 262.500], ["M9", 13.330, 265.500], ["M9", 13.330, 300.500], ["M9", 13.330, 303.500], ["M9", 13.330, 306.500], ["M9", 13.330, 309.500], ["M9", 13.330, 312.500], ["M9", 13.330, 315.500], ["M9", 63.330, 3.500], ["M9", 63.330, 6.500], ["M9", 63.330, 9.500], ["M9", 63.330, 12.500], ["M9", 63.330, 15.500], ["M9", 63.330, 50.500], ["M9", 63.330, 53.500], ["M9", 63.330, 56.500], ["M9", 63.330, 59.500], ["M9", 63.330, 62.500], ["M9", 63.330, 65.500], ["M9", 63.330, 100.500], ["M9", 63.330, 103.500], ["M9", 63.330, 106.500], ["M9", 63.330, 109.500], ["M9", 63.330, 112.500], ["M9", 63.330, 115.500], ["M9", 63.330, 150.500], ["M9", 63.330, 153.500], ["M9", 63.330, 156.500], ["M9", 63.330, 159.500], ["M9", 63.330, 162.500], ["M9", 63.330, 165.500], ["M9", 63.330, 200.500], ["M9", 63.330, 203.500], ["M9", 63.330, 206.500], ["M9", 63.330, 209.500], ["M9", 63.330, 212.500], ["M9", 63.330, 215.500], ["M9", 63.330, 250.500], ["M9", 63.330, 253.500], ["M9", 63.330, 256.500], ["M9", 63.330, 259.500], ["M9", 63.330, 262.500], ["M9", 63.330, 265.500], ["M9", 63.330, 300.500], ["M9", 63.330, 303.500], ["M9", 63.330, 306.500], ["M9", 63.330, 309.500], ["M9", 63.330, 312.500], ["M9", 63.330, 315.500], ["M9", 113.330, 3.500], ["M9", 113.330, 6.500], ["M9", 113.330, 9.500], ["M9", 113.330, 12.500], ["M9", 113.330, 15.500], ["M9", 113.330, 50.500], ["M9", 113.330, 53.500], ["M9", 113.330, 56.500], ["M9", 113.330, 59.500], ["M9", 113.330, 62.500], ["M9", 113.330, 65.500], ["M9", 113.330, 100.500], ["M9", 113.330, 103.500], ["M9", 113.330, 106.500], ["M9", 113.330, 109.500], ["M9", 113.330, 112.500], ["M9", 113.330, 115.500], ["M9", 113.330, 150.500], ["M9", 113.330, 153.500], ["M9", 113.330, 156.500], ["M9", 113.330, 159.500], ["M9", 113.330, 162.500], ["M9", 113.330, 165.500], ["M9", 113.330, 200.500], ["M9", 113.330, 203.500], ["M9", 113.330, 206.500], ["M9", 113.330, 209.500], ["M9", 113.330, 212.500], ["M9", 113.330, 215.500], ["M9", 113.330, 250.500], ["M9", 113.330, 253.500], ["M9", 113.330, 256.500], ["M9", 113.330, 259.500], ["M9", 113.330, 262.500], ["M9", 113.330, 265.500], ["M9", 113.330, 300.500], ["M9", 113.330, 303.500], ["M9", 113.330, 306.500], ["M9", 113.330, 309.500], ["M9", 113.330, 312.500], ["M9", 113.330, 315.500], ["M9", 163.330, 3.500], ["M9", 163.330, 6.500], ["M9", 163.330, 9.500], ["M9", 163.330, 12.500], ["M9", 163.330, 15.500], ["M9", 163.330, 50.500], ["M9", 163.330, 53.500], ["M9", 163.330, 56.500], ["M9", 163.330, 59.500], ["M9", 163.330, 62.500], ["M9", 163.330, 65.500], ["M9", 163.330, 100.500], ["M9", 163.330, 103.500], ["M9", 163.330, 106.500], ["M9", 163.330, 109.500], ["M9", 163.330, 112.500], ["M9", 163.330, 115.500], ["M9", 163.330, 150.500], ["M9", 163.330, 153.500], ["M9", 163.330, 156.500], ["M9", 163.330, 159.500], ["M9", 163.330, 162.500], ["M9", 163.330, 165.500], ["M9", 163.330, 200.500], ["M9", 163.330, 203.500], ["M9", 163.330, 206.500], ["M9", 163.330, 209.500], ["M9", 163.330, 212.500], ["M9", 163.330, 215.500], ["M9", 163.330, 250.500], ["M9", 163.330, 253.500], ["M9", 163.330, 256.500], ["M9", 163.330, 259.500], ["M9", 163.330, 262.500], ["M9", 163.330, 265.500], ["M9", 163.330, 300.500], ["M9", 163.330, 303.500], ["M9", 163.330, 306.500], ["M9", 163.330, 309.500], ["M9", 163.330, 312.500], ["M9", 163.330, 315.500], ["M9", 213.330, 3.500], ["M9", 213.330, 6.500], ["M9", 213.330, 9.500], ["M9", 213.330, 12.500], ["M9", 213.330, 15.500], ["M9", 213.330, 50.500], ["M9", 213.330, 53.500], ["M9", 213.330, 56.500], ["M9", 213.330, 59.500], ["M9", 213.330, 62.500], ["M9", 213.330, 65.500], ["M9", 213.330, 100.500], ["M9", 213.330, 103.500], ["M9", 213.330, 106.500], ["M9", 213.330, 109.500], ["M9", 213.330, 112.500], ["M9", 213.330, 115.500], ["M9", 213.330, 150.500], ["M9", 213.330, 153.500], ["M9", 213.330, 156.500], ["M9", 213.330, 159.500], ["M9", 213.330, 162.500], ["M9", 213.330, 165.500], ["M9", 213.330, 200.500], ["M9", 213.330, 203.500], ["M9", 213.330, 206.500], ["M9", 213.330, 209.500], ["M9", 213.330, 212.500], ["M9", 213.330, 215.500], ["M9", 213.330, 250.500], ["M9", 213.330, 253.500], ["M9", 213.330, 256.500], ["M9", 213.330, 259.500], ["M9", 213.330, 262.500], ["M9", 213.330, 265.500], ["M9", 213.330, 300.500], ["M9", 213.330, 303.500], ["M9", 213.330, 306.500], ["M9", 213.330, 309.500], ["M9", 213.330, 312.500], ["M9", 213.330, 315.500], ["M9", 263.330, 3.500], ["M9", 263.330, 6.500], ["M9", 263.330, 9.500], ["M9", 263.330, 12.500], ["M9", 263.330, 15.500], ["M9", 263.330, 50.500], ["M9", 263.330, 53.500], ["M9", 263.330, 56.500], ["M9", 263.330, 59.500], ["M9", 263.330, 62.500], ["M9", 263.330, 65.500], ["M9", 263.330, 100.500], ["M9", 263.330, 103.500], ["M9", 263.330, 106.500], ["M9", 263.330, 109.500], ["M9", 263.330, 112.500], ["M9", 263.330, 115.500], ["M9", 263.330, 150.500], ["M9", 263.330, 153.500], ["M9", 263.330, 156.500], ["M9", 263.330, 159.500], ["M9", 263.330, 162.500], ["M9", 263.330, 165.500], ["M9", 263.330, 200.500], ["M9", 263.330, 203.500], ["M9", 263.330, 206.500], ["M9", 263.330, 209.500], ["M9", 263.330, 212.500], ["M9", 263.330, 215.500], ["M9", 263.330, 250.500], ["M9", 263.330, 253.500], ["M9", 263.330, 256.500], ["M9", 263.330, 259.500], ["M9", 263.330, 262.500], ["M9", 263.330, 265.500], ["M9", 263.330, 300.500], ["M9", 263.330, 303.500], ["M9", 263.330, 306.500], ["M9", 263.330, 309.500], ["M9", 263.330, 312.500], ["M9", 263.330, 315.500], ["M9", 313.330, 3.500], ["M9", 313.330, 6.500], ["M9", 313.330, 9.500], ["M9", 313.330, 12.500], ["M9", 313.330, 15.500], ["M9", 313.330, 50.500], ["M9", 313.330, 53.500], ["M9", 313.330, 56.500], ["M9", 313.330, 59.500], ["M9", 313.330, 62.500], ["M9", 313.330, 65.500], ["M9", 313.330, 100.500], ["M9", 313.330, 103.500], ["M9", 313.330, 106.500], ["M9", 313.330, 109.500], ["M9", 313.330, 112.500], ["M9", 313.330, 115.500], ["M9", 313.330, 150.500], ["M9", 313.330, 153.500], ["M9", 313.330, 156.500], ["M9", 313.330, 159.500], ["M9", 313.330, 162.500], ["M9", 313.330, 165.500], ["M9", 313.330, 200.500], ["M9", 313.330, 203.500], ["M9", 313.330, 206.500], ["M9", 313.330, 209.500], ["M9", 313.330, 212.500], ["M9", 313.330, 215.500], ["M9", 313.330, 250.500], ["M9", 313.330, 253.500], ["M9", 313.330, 256.500], ["M9", 313.330, 259.500], ["M9", 313.330, 262.500], ["M9", 313.330, 265.500], ["M9", 313.330, 300.500], ["M9", 313.330, 303.500], ["M9", 313.330, 306.500], ["M9", 313.330, 309.500], ["M9", 313.330, 312.500], ["M9", 313.330, 315.500], ["M9", 363.330, 3.500], ["M9", 363.330, 6.500], ["M9", 363.330, 9.500], ["M9", 363.330, 12.500], ["M9", 363.330, 15.500], ["M9", 363.330, 50.500], ["M9", 363.330, 53.500], ["M9", 363.330, 56.500], ["M9", 363.330, 59.500], ["M9", 363.330, 62.500], ["M9", 363.330, 65.500], ["M9", 363.330, 100.500], ["M9", 363.330, 103.500], ["M9", 363.330, 106.500], ["M9", 363.330, 109.500], ["M9", 363.330, 112.500], ["M9", 363.330, 115.500], ["M9", 363.330, 150.500], ["M9", 363.330, 153.500], ["M9", 363.330, 156.500], ["M9", 363.330, 159.500], ["M9", 363.330, 162.500], ["M9", 363.330, 165.500], ["M9", 363.330, 200.500], ["M9", 363.330, 203.500], ["M9", 363.330, 206.500], ["M9", 363.330, 209.500], ["M9", 363.330, 212.500], ["M9", 363.330, 215.500], ["M9", 363.330, 250.500], ["M9", 363.330, 253.500], ["M9", 363.330, 256.500], ["M9", 363.330, 259.500], ["M9", 363.330, 262.500], ["M9", 363.330, 265.500], ["M9", 363.330, 300.500], ["M9", 363.330, 303.500], ["M9", 363.330, 306.500], ["M9", 363.330, 309.500], ["M9", 363.330, 312.500], ["M9", 363.330, 315.500]]
 sources.VSS = [["M9", 7.080, 25.500], ["M9", 7.080, 28.500], ["M9", 7.080, 31.500], ["M9", 7.080, 34.500], ["M9", 7.080, 37.500], ["M9", 7.080, 40.500], ["M9", 7.080, 75.500], ["M9", 7.080, 78.500], ["M9", 7.080, 81.500], ["M9", 7.080, 84.500], ["M9", 7.080, 87.500], ["M9", 7.080, 90.500], ["M9", 7.080, 125.500], ["M9", 7.080, 128.500], ["M9", 7.080, 131.500], ["M9", 7.080, 134.500], ["M9", 7.080, 137.500], ["M9", 7.080, 140.500], ["M9", 7.080, 175.500], ["M9", 7.080, 178.500], ["M9", 7.080, 181.500], ["M9", 7.080, 184.500], ["M9", 7.080, 187.500], ["M9", 7.080, 190.500], ["M9", 7.080, 225.500], ["M9", 7.080, 228.500], ["M9", 7.080, 231.500], ["M9", 7.080, 234.500], ["M9", 7.080, 237.500], ["M9", 7.080, 240.500], ["M9", 7.080, 275.500], ["M9", 7.080, 278.500], ["M9", 7.080, 281.500], ["M9", 7.080, 284.500], ["M9", 7.080, 287.500], ["M9", 7.080, 290.500], ["M9", 57.080, 25.500], ["M9", 57.080, 28.500], ["M9", 57.080, 31.500], ["M9", 57.080, 34.500], ["M9", 57.080, 37.500], ["M9", 57.080, 40.500], ["M9", 57.080, 75.500], ["M9", 57.080, 78.500], ["M9", 57.080, 81.500], ["M9", 57.080, 84.500], ["M9", 57.080, 87.500], ["M9", 57.080, 90.500], ["M9", 57.080, 125.500], ["M9", 57.080, 128.500], ["M9", 57.080, 131.500], ["M9", 57.080, 134.500], ["M9", 57.080, 137.500], ["M9", 57.080, 140.500], ["M9", 57.080, 175.500], ["M9", 57.080, 178.500], ["M9", 57.080, 181.500], ["M9", 57.080, 184.500], ["M9", 57.080, 187.500], ["M9", 57.080, 190.500], ["M9", 57.080, 225.500], ["M9", 57.080, 228.500], ["M9", 57.080, 231.500], ["M9", 57.080, 234.500], ["M9", 57.080, 237.500], ["M9", 57.080, 240.500], ["M9", 57.080, 275.500], ["M9", 57.080, 278.500], ["M9", 57.080, 281.500], ["M9", 57.080, 284.500], ["M9", 57.080, 287.500], ["M9", 57.080, 290.500], ["M9", 107.080, 25.500], ["M9", 107.080, 28.500], ["M9", 107.080, 31.500], ["M9", 107.080, 34.500], ["M9", 107.080, 37.500], ["M9", 107.080, 40.500], ["M9", 107.080, 75.500], ["M9", 107.080, 78.500], ["M9", 107.080, 81.500], ["M9", 107.080, 84.500], ["M9", 107.080, 87.500], ["M9", 107.080, 90.500], ["M9", 107.080, 125.500], ["M9", 107.080, 128.500], ["M9", 107.080, 131.500], ["M9", 107.080, 134.500], ["M9", 107.080, 137.500], ["M9", 107.080, 140.500], ["M9", 107.080, 175.500], ["M9", 107.080, 178.500], ["M9", 107.080, 181.500], ["M9", 107.080, 184.500], ["M9", 107.080, 187.500], ["M9", 107.080, 190.500], ["M9", 107.080, 225.500], ["M9", 107.080, 228.500], ["M9", 107.080, 231.500], ["M9", 107.080, 234.500], ["M9", 107.080, 237.500], ["M9", 107.080, 240.500], ["M9", 107.080, 275.500], ["M9", 107.080, 278.500], ["M9", 107.080, 281.500], ["M9", 107.080, 284.500], ["M9", 107.080, 287.500], ["M9", 107.080, 290.500], ["M9", 157.080, 25.500], ["M9", 157.080, 28.500], ["M9", 157.080, 31.500], ["M9", 157.080, 34.500], ["M9", 157.080, 37.500], ["M9", 157.080, 40.500], ["M9", 157.080, 75.500], ["M9", 157.080, 78.500], ["M9", 157.080, 81.500], ["M9", 157.080, 84.500], ["M9", 157.080, 87.500], ["M9", 157.080, 90.500], ["M9", 157.080, 125.500], ["M9", 157.080, 128.500], ["M9", 157.080, 131.500], ["M9", 157.080, 134.500], ["M9", 157.080, 137.500], ["M9", 157.080, 140.500], ["M9", 157.080, 175.500], ["M9", 157.080, 178.500], ["M9", 157.080, 181.500], ["M9", 157.080, 184.500], ["M9", 157.080, 187.500], ["M9", 157.080, 190.500], ["M9", 157.080, 225.500], ["M9", 157.080, 228.500], ["M9", 157.080, 231.500], ["M9", 157.080, 234.500], ["M9", 157.080, 237.500], ["M9", 157.080, 240.500], ["M9", 157.080, 275.500], ["M9", 157.080, 278.500], ["M9", 157.080, 281.500], ["M9", 157.080, 284.500], ["M9", 157.080, 287.500], ["M9", 157.080, 290.500], ["M9", 207.080, 25.500], ["M9", 207.080, 28.500], ["M9", 207.080, 31.500], ["M9", 207.080, 34.500], ["M9", 207.080, 37.500], ["M9", 207.080, 40.500], ["M9", 207.080, 75.500], ["M9", 207.080, 78.500], ["M9", 207.080, 81.500], ["M9", 207.080, 84.500], ["M9", 207.080, 87.500], ["M9", 207.080, 90.500], ["M9", 207.080, 125.500], ["M9", 207.080, 128.500], ["M9", 207.080, 131.500], ["M9", 207.080, 134.500], ["M9", 207.080, 137.500], ["M9", 207.080, 140.500], ["M9", 207.080, 175.500], ["M9", 207.080, 178.500], ["M9", 207.080, 181.500], ["M9", 207.080, 184.500], ["M9", 207.080, 187.500], ["M9", 207.080, 190.500], ["M9", 207.080, 225.500], ["M9", 207.080, 228.500], ["M9", 207.080, 231.500], ["M9", 207.080, 234.500], ["M9", 207.080, 237.500], ["M9", 207.080, 240.500], ["M9", 207.080, 275.500], ["M9", 207.080, 278.500], ["M9", 207.080, 281.500], ["M9", 207.080, 284.500], ["M9", 207.080, 287.500], ["M9", 207.080, 290.500], ["M9", 257.080, 25.500], ["M9", 257.080, 28.500], ["M9", 257.080, 31.500], ["M9", 257.080, 34.500], ["M9", 257.080, 37.500], ["M9", 257.080, 40.500], ["M9", 257.080, 75.500], ["M9", 257.080, 78.500], ["M9", 257.080, 81.500], ["M9", 257.080, 84.500], ["M9", 257.080, 87.500], ["M9", 257.080, 90.500], ["M9", 257.080, 125.500], ["M9", 257.080, 128.500], ["M9", 257.080, 131.500], ["M9", 257.080, 134.500], ["M9", 257.080, 137.500], ["M9", 257.080, 140.500], ["M9", 257.080, 175.500], ["M9", 257.080, 178.500], ["M9", 257.080, 181.500], ["M9", 257.080, 184.500], ["M9", 257.080, 187.500], ["M9", 257.080, 190.500], ["M9", 257.080, 225.500], ["M9", 257.080, 228.500], ["M9", 257.080, 231.500], ["M9", 257.080, 234.500], ["M9", 257.080, 237.500], ["M9", 257.080, 240.500], ["M9", 257.080, 275.500], ["M9", 257.080, 278.500], ["M9", 257.080, 281.500], ["M9", 257.080, 284.500], ["M9", 257.080, 287.500], ["M9", 257.080, 290.500], ["M9", 307.080, 25.500], ["M9", 307.080, 28.500], ["M9", 307.080, 31.500], ["M9", 307.080, 34.500], ["M9", 307.080, 37.500], ["M9", 307.080, 40.500], ["M9", 307.080, 75.500], ["M9", 307.080, 78.500], ["M9", 307.080, 81.500], ["M9", 307.080, 84.500], ["M9", 307.080, 87.500], ["M9", 307.080, 90.500], ["M9", 307.080, 125.500], ["M9", 307.080, 128.500], ["M9", 307.080, 131.500], ["M9", 307.080, 134.500], ["M9", 307.080, 137.500], ["M9", 307.080, 140.500], ["M9", 307.080, 175.500], ["M9", 307.080, 178.500], ["M9", 307.080, 181.500], ["M9", 307.080, 184.500], ["M9", 307.080, 187.500], ["M9", 307.080, 190.500], ["M9", 307.080, 225.500], ["M9", 307.080, 228.500], ["M9", 307.080, 231.500], ["M9", 307.080, 234.500], ["M9", 307.080, 237.500], ["M9", 307.080, 240.500], ["M9", 307.080, 275.500], ["M9", 307.080, 278.500], ["M9", 307.080, 281.500], ["M9", 307.080, 284.500], ["M9", 307.080, 287.500], ["M9", 307.080, 290.500], ["M9", 357.080, 25.500], ["M9", 357.080, 28.500], ["M9", 357.080, 31.500], ["M9", 357.080, 34.500], ["M9", 357.080, 37.500], ["M9", 357.080, 40.500], ["M9", 357.080, 75.500], ["M9", 357.080, 78.500], ["M9", 357.080, 81.500], ["M9", 357.080, 84.500], ["M9", 357.080, 87.500], ["M9", 357.080, 90.500], ["M9", 357.080, 125.500], ["M9", 357.080, 128.500], ["M9", 357.080, 131.500], ["M9", 357.080, 134.500], ["M9", 357.080, 137.500], ["M9", 357.080, 140.500], ["M9", 357.080, 175.500], ["M9", 357.080, 178.500], ["M9", 357.080, 181.500], ["M9", 357.080, 184.500], ["M9", 357.080, 187.500], ["M9", 357.080, 190.500], ["M9", 357.080, 225.500], ["M9", 357.080, 228.500], ["M9", 357.080, 231.500], ["M9", 357.080, 234.500], ["M9", 357.080, 237.500], ["M9", 357.080, 240.500], ["M9", 357.080, 275.500], ["M9", 357.080, 278.500], ["M9", 357.080, 281.500], ["M9", 357.080, 284.500], ["M9", 357.080, 287.500], ["M9", 357.080, 290.500]]

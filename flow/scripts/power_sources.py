@@ -62,18 +62,21 @@ for vdd in straps["VDD"]:
         continue
     columns.append((x, vdd, neighbours[0]))
 
-# Feed points along the pad's own strap, every few microns under the pad
+# Feed points along every strap of the pad's own net that lies under the pad, every few microns
 sources = {"VDD": [], "VSS": []}
 offsets = [-PAD_SIZE / 2 + 0.5 + step * POINT_STEP for step in range(int((PAD_SIZE - 1.0) // POINT_STEP) + 1)]
+pads = 0
 for x, vdd, vss in columns:
     y = die_box[1] + PAD_SIZE / 2
     row = 0
     while y + PAD_SIZE / 2 <= die_box[3]:
         name = "VDD" if row % 2 == 0 else "VSS"
-        strap = vdd if name == "VDD" else vss
-        for offset in offsets:
-            if strap[1] <= y + offset <= strap[3]:
-                sources[name].append((centre(strap), y + offset))
+        under = [strap for strap in straps[name] if strap[0] >= x - PAD_SIZE / 2 and strap[2] <= x + PAD_SIZE / 2]
+        for strap in under:
+            for offset in offsets:
+                if strap[1] <= y + offset <= strap[3]:
+                    sources[name].append((centre(strap), y + offset))
+        pads += 1 if under else 0
         y += BUMP_PITCH / 2
         row += 1
 
@@ -81,5 +84,5 @@ with open(args.out, "w") as out:
     for name, points in sources.items():
         listed = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         out.write(f"sources.{name} = [{listed}]\n")
-        print(f"sources: {name} fed at {len(points)} points under {len(points) // len(offsets)} pads")
-print(f"sources: {len(columns)} pad columns, wrote {args.out}")
+        print(f"sources: {name} fed at {len(points)} points")
+print(f"sources: {pads} pads in {len(columns)} columns, wrote {args.out}")

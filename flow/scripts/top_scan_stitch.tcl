@@ -2,23 +2,14 @@
 
 set block [ord::get_db_block]
 
-# Chain heads: each tile's scan outputs, then the APB chain's own input
-# Chains 0 to 15 run through a tile and on through the core registers of the top; chain 16 holds the
-# APB registers alone.
+# Tiles of the core chains
+# Chains 0 to 15 each run from their input port through core registers of the top, through one chain of
+# a tile and back through core registers to their output port. Chain 16 holds the APB registers alone.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tvsr_tile" && [regexp {gen_stage\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     dict set tiles $index $inst
   }
-}
-set heads {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set tile [dict get $tiles [expr {$chain / 2}]]
-  set pin [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
-  if {[$pin getNet] eq "NULL"} {
-    $pin connect [odb::dbNet_create $block "scan_chain_$chain"]
-  }
-  lappend heads [$pin getNet]
 }
 
 # Split the scan flops by clock
@@ -36,13 +27,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order flops along a serpentine of 5 um bands
-proc serpentine {insts} {
+# Order flops along a serpentine of 5 um bands, from the south or from the north
+proc serpentine {insts {from south}} {
   set band [ord::microns_to_dbu 5.0]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
+    if {$from eq "north"} {
+      set row [expr {-$row}]
+    }
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
@@ -52,14 +46,38 @@ proc serpentine {insts} {
   return $ordered
 }
 
-# Link a chain from its head through the flops and a port buffer to its output port
-# The last flop's output also feeds its own logic, and a port that switches needs a buffer of its own.
-proc link_chain {block head flops output} {
+# Split flops into strips of equal count from west to east
+proc strips {insts count} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set size [expr {([llength $sorted] + $count - 1) / $count}]
+  set found {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend found [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+  }
+  return $found
+}
+
+# Thread flops from a net, returning the last output
+proc thread {head flops} {
   set previous $head
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  return $previous
+}
+
+# Link a chain from its head through the flops and a port buffer to its output port
+# The last flop's output also feeds its own logic, and a port that switches needs a buffer of its own.
+proc link_chain {block head flops output} {
+  set previous [thread $head $flops]
   set port [$block findBTerm $output]
   set tie_net [$port getNet]
   $port disconnect
@@ -84,13 +102,29 @@ proc link_chain {block head flops output} {
   }
 }
 
-# Core chains in ring order of their tiles
-set core_flops [serpentine $core_flops]
-set length [expr {([llength $core_flops] + 15) / 16}]
-for {set chain 0} {$chain < 16} {incr chain} {
-  set members [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  link_chain $block [lindex $heads $chain] $members "scan_out\[$chain\]"
-  puts "scan: chain $chain through tile [expr {$chain / 2}] and [llength $members] core flops"
+# Core chains in strips, west to east in ring order of their tiles
+# Each strip's west half runs from the north edge, where the scan ports are, down to the tile, and its
+# east half runs from the tile back up to the north edge. Every port and every tile pin then has a
+# register near it or a whole cycle to reach it, in both modes.
+set chain 0
+foreach strip [strips $core_flops 16] {
+  set tile [dict get $tiles [expr {$chain / 2}]]
+  set tile_input [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+  set tile_output [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  lassign [strips $strip 2] down up
+
+  # Run down from the input port to the tile
+  set port_net [$tile_input getNet]
+  $tile_input disconnect
+  $tile_input connect [thread $port_net [serpentine $down north]]
+
+  # Run up from the tile to the output port
+  if {[$tile_output getNet] eq "NULL"} {
+    $tile_output connect [odb::dbNet_create $block "scan_chain_$chain"]
+  }
+  link_chain $block [$tile_output getNet] [serpentine $up south] "scan_out\[$chain\]"
+  puts "scan: chain $chain through [llength $down] core flops, tile [expr {$chain / 2}] and [llength $up] core flops"
+  incr chain
 }
 
 # APB chain

@@ -41,11 +41,14 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 
 # Clock tree
 # The tree builder balances each tile's clock pin by the insertion delay that its view states.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
+# Routing took 10 ps of hold from scan paths at the fast corner (run 011), so the top keeps 15.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 # Plain fillers of each flavor, since a gap takes the filler of its neighbors' implant. The decap cells carry
