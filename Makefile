@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 include flow/flow.mk
 include scripts/own/own.mk
 
-.PHONY: all ci lock model cases bench bench-top bench-tile early early-tile early-top help
+.PHONY: all ci lock model cases bench bench-top bench-tile early early-tile early-top help signoff
 
 all: ci
 
@@ -19,6 +19,8 @@ help:
 	@echo "make cases     regenerate tests/cases and fail if they differ from the committed files"
 	@echo "make bench     signoff lock, design and bench at both levels"
 	@echo "make early     signoff --early at both levels"
+	@echo "make signoff   every level to GDS, signoff at each, the own checks and the hand-off views (hours)"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Locked limits
 lock:
@@ -54,8 +56,19 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/tvsr_top.toml -j $(JOBS) --early build/flow_top/results/1_2_yosys.v --out build/signoff_early_top
 
 # Checks on every landing
-ci: lock model cases formal own-reset bench tile-place tile-check tile-supplies early
+ci: lock model cases formal own-reset bench tile-place tile-check tile-supplies early-tile
+	$(MAKE) --no-print-directory early-top TILE_VIEW_SOURCE=3_place
 	@echo "ci: every check passed"
+
+# Every level to GDS, with sign-off of each, the own checks and the hand-off views
+# Each step runs to its verdict, and the target fails if any of them fails.
+signoff:
+	@failed=""; \
+	for target in signoff-tile signoff-top own-checks handoff; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff"
 
 # Configuration copy proof
 .PHONY: formal

@@ -92,8 +92,8 @@ First review
      - At 85 x 57 um and 58% the tile left 0.117 um2 a cell. About 3,000 scan flops (SDFHx1, 0.36 um2) raised
        it to 62%, and clock tree and repair to 67 to 76%.
      - serious
-     - The tile is sized from the scan netlist's area plus the flow's growth, to about 94 x 63 um, and the die to
-       about 360 x 300 um.
+     - The tile is sized from the scan netlist's area plus the flow's growth, to 101.5 x 65.9 um since run 013,
+       and the die to 368.1 x 306.7 um.
      - utilization check of the placed tile, first synthesis and placement record in ``runs/``
    * - 12
      - With one feed point a bump on a 50 um grid, the top dropped about 2.3% against its 2% share. The kit's

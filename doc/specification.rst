@@ -415,9 +415,10 @@ feeder. The input buffer, unpacker, feeder and sequencer sit at the south centre
 network's delay lines run up the field's centre. The APB pins and ``tvsr_apb`` are on the west side. The macros
 have their pins on the left edge on M4, so west-side macros are R0 and east-side ones MY.
 
-The tile outline follows from its cell area. A tile has about 24,000 cells, of which about 3,000 are flops. With
-scan flops its netlist comes to about 3,000 um2, and clock tree and repair add 8 to 24% on ASAP7. Sized for 58%
-utilization after a growth of about 16%, the tile needs about 6,000 um2, which is about 94 x 63 um at 1.5:1.
+The tile outline follows from its cell area. A tile has about 24,600 cells, of which 3,280 are flops, and with
+scan flops its netlist comes to 3,422 um2. Clock tree and repair added 6.2% up to routing in run 008, so the
+tile is sized for 58% final utilization after a growth of 7%. The height is rounded to the row and track grid,
+and the width takes up the rest.
 
 .. list-table::
    :header-rows: 1
@@ -425,26 +426,30 @@ utilization after a growth of about 16%, the tile needs about 6,000 um2, which i
    * - Size
      - Value
      - Derivation
+   * - tile core
+     - 6,331 um2
+     - 3,422 um2 x 1.07 / 0.58 = 6,312 um2, rounded up to the grid
    * - tile
-     - 94 x 63 um
-     - 3,000 um2 x 1.16 / 0.58 = 6,000 um2 at 1.5:1
+     - 101.5 x 65.9 um
+     - core plus a 1.08 um margin on each side, 1.54:1
    * - die height
-     - 300 um
-     - 4 tiles x 63 um + 3 channels x 12 um + 2 margins x 6 um
+     - 306.7 um
+     - 4 tiles x 65.9 um + 3 channels x 10 um + 2 margins x 6 um
    * - die width
-     - 360 um
-     - 1.2 x 300 um
+     - 368.1 um
+     - 1.2 x 306.7 um
    * - macro field
-     - 160 x 288 um
-     - 360 um less 2 tiles x 94 um and 2 margins x 6 um
+     - 153 x 295 um
+     - 368.1 um less 2 tiles x 101.5 um and 2 margins x 6 um
    * - macros
      - 5,060 um2
      - 18 x 8.36 x 33.6 um, 11% of the field
 
 The field is larger than the macros and the top's 15,000 cells need, because about 1,400 bits of tile traffic
 converge on it every cycle, and central congestion and wire delay, not logic depth, set the top's timing. The
-6 um margin inside the die edge carries the clock from the southwest corner and the APB wires. The first
-synthesis sets the final tile outline, and the die follows from it by the table above.
+6 um margin inside the die edge carries the clock from the southwest corner and the APB wires. The floorplan
+script (``flow/floorplan/tvsr_floorplan.py``) derives the tile outline from each synthesis, and the die from
+the tile by the table above.
 
 The top routes signals on M1 to M7, and M8 and M9 carry only power. The top's grid reaches tile supply pins on M6
 through M7, and the macros' M4 straps through M5 to M7.

@@ -110,17 +110,22 @@ $(TILE_WORK)/done/final: $(TILE_WORK)/stamps/final $(TILE_WORK)/done/route
 	$(call orfs,tile,$(TILE_WORK)) do-gds
 	@touch $@
 
-# Tile views for the top, one corner a session, from the routed tile
-$(TILE_WORK)/stamps/views: flow-stamps-force $(TILE_WORK)/stamps/final
-	$(call stamp,$@,$(TILE_WORK)/stamps/final $(SCRIPTS)/tile_views.tcl)
+# Tile views for the top, one corner a session
+# They come from the routed tile. CI takes them from the placed tile, because the top's synthesis and its
+# early check read the tile as a black box and need only its pins.
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_STAGE := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),final,place)
 
-$(TILE_WORK)/done/views: $(TILE_WORK)/stamps/views $(TILE_WORK)/done/final
+$(TILE_WORK)/stamps/views: flow-stamps-force $(TILE_WORK)/stamps/$(TILE_VIEW_STAGE)
+	$(call stamp,$@,$(TILE_WORK)/stamps/$(TILE_VIEW_STAGE) $(SCRIPTS)/tile_views.tcl,$(TILE_VIEW_SOURCE))
+
+$(TILE_WORK)/done/views: $(TILE_WORK)/stamps/views $(TILE_WORK)/done/$(TILE_VIEW_STAGE)
 	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
-		VIEW_SOURCE=6_final VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
-		VIEW_SOURCE=6_final VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
-		VIEW_SOURCE=6_final VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 	@touch $@
 
 # Timing triage at one corner of one stage (3_place, 4_cts, 5_1_grt or 6_final)
@@ -219,3 +224,28 @@ signoff-tile: tile-final tile-views
 
 signoff-top: top-final
 	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_top.toml -j $(SIGNOFF_JOBS) --out build/flow_top/signoff_full
+
+# Hand-off views
+# GDS, LEF, netlist, parasitics and constraints of both levels, and the tile's Liberty view of each corner,
+# each written in a session with that corner alone.
+HANDOFF := $(FLOW_ROOT)/build/handoff
+HANDOFF_TILE := $(HANDOFF)/tvsr_tile
+HANDOFF_TOP := $(HANDOFF)/tvsr_top
+
+.PHONY: handoff
+handoff: tile-views top-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
+	cp $(TILE_WORK)/results/6_final.gds $(HANDOFF_TILE)/tvsr_tile.gds
+	cp $(TILE_WORK)/views/tvsr_tile.lef $(HANDOFF_TILE)/tvsr_tile.lef
+	for corner in slow typical fast; do cp $(TILE_WORK)/views/tvsr_tile_$$corner.lib $(HANDOFF_TILE)/; done
+	cp $(TILE_WORK)/results/6_final.v $(HANDOFF_TILE)/tvsr_tile.v
+	cp $(TILE_WORK)/results/6_final.spef $(HANDOFF_TILE)/tvsr_tile.spef
+	cp $(FLOW_ROOT)/constraints/tvsr_tile.sdc $(HANDOFF_TILE)/tvsr_tile.sdc
+	cp $(TOP_WORK)/results/6_final.gds $(HANDOFF_TOP)/tvsr_top.gds
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/top_abstract.tcl \
+		ABSTRACT_OUT=$(HANDOFF_TOP)/tvsr_top.lef RUN_LOG_NAME_STEM=handoff_abstract
+	cp $(TOP_WORK)/results/6_final.v $(HANDOFF_TOP)/tvsr_top.v
+	cp $(TOP_WORK)/results/6_final.spef $(HANDOFF_TOP)/tvsr_top.spef
+	cp $(FLOW_ROOT)/constraints/tvsr_top.sdc $(HANDOFF_TOP)/tvsr_top.sdc
+	cd $(HANDOFF) && for file in tvsr_tile/* tvsr_top/*; do test -s $$file || { echo "FAIL handoff: $$file is empty"; exit 1; }; done
+	@echo "handoff: views of both levels in $(HANDOFF)"

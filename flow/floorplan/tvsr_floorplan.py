@@ -17,7 +17,8 @@ WIDTH_GRID = 0.432
 # Tile sizing
 TILE_ASPECT = 1.5
 TILE_FINAL_UTILIZATION = 0.58
-TILE_GROWTH = 0.16
+# Cell area grew 6.2% from the scan netlist to the routed tile in run 008, and a denser tile repairs a little more.
+TILE_GROWTH = 0.07
 TILE_GROWTH_RANGE = (0.08, 0.24)
 TILE_CORE_MARGIN = 1.08
 

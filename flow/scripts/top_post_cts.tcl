@@ -190,5 +190,17 @@ dict for {name clocks} $::register_file_clocks {
   puts [format "cts: %s clocked at %.1f ps at the fast corner" $name [fast_arrival [get_pins $name/rclk]]]
 }
 
-# Port budgets and repair
-source $::env(FLOW_DIR)/scripts/post_cts.tcl
+# Port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold against those budgets
+# The delay lines and scan hops take about 9,000 hold buffers, close to the resizer's default cap of 20% of
+# the instances, which stopped run 012. The top allows 30%.
+repair_timing_helper -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -24,7 +24,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The placer pads each cell by a site on each side, which brings the tile to about 69% of its free area.
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Clock tree

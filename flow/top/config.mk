@@ -47,8 +47,8 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 # The tree builder balances each tile's clock pin by the insertion delay that its view states.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
-# Routing took 10 ps of hold from scan paths at the fast corner (run 011), so the top keeps 15.
-export HOLD_SLACK_MARGIN = 15
+# The top keeps the common 10 ps of hold margin. With 15, over 15,000 endpoints needed repair and the hold
+# buffers passed the resizer's cap (run 012). What routing takes from hold is repaired on the routed database.
 
 # Routing
 # Plain fillers of each flavor, since a gap takes the filler of its neighbors' implant. The decap cells carry
