@@ -140,6 +140,26 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 44,572
      - 7,806
+   * - `012 <012_top_hold_cap.rst>`_
+     - top
+     - clock tree, stopped by the hold buffer cap
+     - not recorded
+     - not recorded
+     - 15,218 endpoints under the margin
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - `013 <013_tile_resized.rst>`_
+     - tile
+     - GDS, whole sign-off run
+     - +75.5
+     - 0
+     - +11.3
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 26,625
+     - 3,638
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed tile and run 011 the first routed top. For routed runs the DRC column gives the

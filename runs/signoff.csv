@@ -1,14 +1,14 @@
 name,figure,value
 tvsr_tile,bench_frame_cycles,1.46579e+07
-tvsr_tile,cell_area_um2,3633.22
-tvsr_tile,core_area_um2,6848.63
-tvsr_tile,die_area_um2,7217.68
+tvsr_tile,cell_area_um2,3637.87
+tvsr_tile,core_area_um2,6331.22
+tvsr_tile,die_area_um2,6688.14
 tvsr_tile,excepted_endpoints,0
 tvsr_tile,exceptions,1
-tvsr_tile,hold_slack_ns,0.01094
+tvsr_tile,hold_slack_ns,0.011279
 tvsr_tile,period_ns,1
-tvsr_tile,power_mw,11.2805
-tvsr_tile,setup_slack_ns,0.042976
+tvsr_tile,power_mw,11.2563
+tvsr_tile,setup_slack_ns,0.075465
 tvsr_tile,synth_cells,24596
 tvsr_tile,timed_endpoints,13080
-tvsr_tile,wire_length_um,106209
+tvsr_tile,wire_length_um,104869
