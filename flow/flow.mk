@@ -142,13 +142,14 @@ tile-check: $(TILE_WORK)/done/place
 
 # Top level on the tile's views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-triage top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-triage top-check
 
 top-synth: $(TOP_WORK)/done/synth
 top-floorplan: $(TOP_WORK)/done/floorplan
 top-place: $(TOP_WORK)/done/place
 top-cts: $(TOP_WORK)/done/cts
 top-route: $(TOP_WORK)/done/route
+top-eco: $(TOP_WORK)/done/eco
 top-final: $(TOP_WORK)/done/final
 
 # Register file view without its clock-pin energy
@@ -197,11 +198,19 @@ $(TOP_WORK)/done/route: $(TOP_WORK)/stamps/route $(TOP_WORK)/done/cts
 	$(call orfs,top,$(TOP_WORK)) do-route
 	@touch $@
 
-$(TOP_WORK)/stamps/final: flow-stamps-force $(TOP_WORK)/stamps/route $(TILE_WORK)/stamps/final
-	$(call stamp,$@,$(TOP_WORK)/stamps/route $(TILE_WORK)/stamps/final $(TOP_SETTINGS) $(SCRIPTS)/upper_layers_rc.tcl)
+# Hold repair on the routed database, as an ECO stage
+$(TOP_WORK)/stamps/eco: flow-stamps-force $(TOP_WORK)/stamps/route
+	$(call stamp,$@,$(TOP_WORK)/stamps/route $(SCRIPTS)/eco_hold.tcl $(TOP_SETTINGS))
+
+$(TOP_WORK)/done/eco: $(TOP_WORK)/stamps/eco $(TOP_WORK)/done/route
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@touch $@
+
+$(TOP_WORK)/stamps/final: flow-stamps-force $(TOP_WORK)/stamps/eco $(TILE_WORK)/stamps/final
+	$(call stamp,$@,$(TOP_WORK)/stamps/eco $(TILE_WORK)/stamps/final $(TOP_SETTINGS) $(SCRIPTS)/upper_layers_rc.tcl)
 
 # The supply feed points under the bump pads follow the grid, for power.sources in signoff/tvsr_top.toml.
-$(TOP_WORK)/done/final: $(TOP_WORK)/stamps/final $(TOP_WORK)/done/route $(TILE_WORK)/done/final
+$(TOP_WORK)/done/final: $(TOP_WORK)/stamps/final $(TOP_WORK)/done/eco $(TILE_WORK)/done/final
 	$(call orfs,top,$(TOP_WORK)) do-finish
 	$(call orfs,top,$(TOP_WORK)) do-gds
 	openroad -python -exit $(SCRIPTS)/power_sources.py --odb $(TOP_WORK)/results/6_final.odb \

@@ -61,7 +61,7 @@ module tvsr_cfg (
   logic [12:0] stage_c_height;
   logic [3:0]  stage_weight_shift;
   logic [7:0]  stage_knot [17];
-  logic [27:0] stage_iteration [8];
+  logic [223:0] stage_iteration;
   logic        shift_iteration;
   logic        shift_knot;
 
@@ -228,15 +228,15 @@ module tvsr_cfg (
   for (genvar k = 0; k < 7; k++) begin : g_stage_iteration
     always_ff @(posedge clk) begin
       if (state == CAPTURE)
-        stage_iteration[k] <= apb_cfg[194 + 28 * k +: 28];
+        stage_iteration[28 * k +: 28] <= apb_cfg[194 + 28 * k +: 28];
       else if (shift_iteration)
-        stage_iteration[k] <= stage_iteration[k + 1];
+        stage_iteration[28 * k +: 28] <= stage_iteration[28 * (k + 1) +: 28];
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == CAPTURE)
-      stage_iteration[7] <= apb_cfg[390 +: 28];
+      stage_iteration[196 +: 28] <= apb_cfg[390 +: 28];
   end
 
   // Apply the geometry
@@ -266,11 +266,11 @@ module tvsr_cfg (
     tile_cfg_wdata <= 16'd0;
     if (state == LOAD_ITERATION) begin
       if (load_address == 6'd0)
-        tile_cfg_wdata[7:0] <= stage_iteration[0][7:0];
+        tile_cfg_wdata[7:0] <= stage_iteration[7:0];
       else if (load_address == 6'd1)
-        tile_cfg_wdata[7:0] <= stage_iteration[0][15:8];
+        tile_cfg_wdata[7:0] <= stage_iteration[15:8];
       else
-        tile_cfg_wdata[11:0] <= stage_iteration[0][27:16];
+        tile_cfg_wdata[11:0] <= stage_iteration[27:16];
     end else if (load_address == ADDRESS_WEIGHT_SHIFT)
       tile_cfg_wdata[3:0] <= stage_weight_shift;
     else

@@ -58,3 +58,11 @@ override export FILL_CELLS = $(foreach flavor,L R SL,FILLERxp5_ASAP7_75t_$(flavo
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
+
+# Hold repair on the routed database
+# Routing takes a few ps of hold from scan hops and register file inputs at the fast corner. The repair
+# reads the extracted wires of each corner, as sign-off does, and aims at 3 ps. It swaps data cells to RVT
+# where setup keeps 40 ps, and buffers and routes again only what that leaves below zero.
+export ECO_HOLD_MARGIN = 3
+export ECO_SETUP_ROOM = 40
+export ECO_BUFFER_PERCENT = 5

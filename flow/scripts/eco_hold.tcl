@@ -1,0 +1,128 @@
+# Hold repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# Cells and layers as in the flow
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and give each corner the same parasitics
+# With one read the fast corner's hold came out a few ps off sign-off's, so each corner reads the file.
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Slow down the data cells of each path short of the hold margin
+# An RVT cell has the same layout as its LVT and SLVT twins, so a swap keeps every wire. A cell is swapped
+# only where its worst setup slack leaves room for the slower twin.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_room $::env(ECO_SETUP_ROOM)
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {[llength $paths] == 0} {
+    break
+  }
+
+  # Collect the output pins first, since a timing query or a swap invalidates the paths found
+  set outputs {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set launched 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $start} {
+        set launched 1
+      }
+      if {$launched && [get_property $pin direction] eq "output"} {
+        dict set outputs [get_full_name $pin] 1
+      }
+    }
+  }
+
+  # Swap the cells whose setup slack leaves room
+  set swaps 0
+  foreach name [dict keys $outputs] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || ![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
+      continue
+    }
+    if {[get_lib_cells -quiet */$twin] eq "" || [get_property $pin slack_max] < $setup_room} {
+      continue
+    }
+    replace_cell $cell $twin
+    incr swaps
+  }
+  puts "eco: round $round, [llength $paths] endpoints short of the margin, $swaps cells made RVT"
+  incr swapped $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
+puts "eco: $swapped cells made RVT"
+report_worst_slack -min
+
+# Buffer what the swaps left short of zero, and route again
+# The router lays new wires over kept ones on this database (over 300,000 markers in its first pass), so
+# the signal wires are all removed and routed again from the updated guides.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst < 0} {
+  puts "eco: hold slack still [format %.2f $worst] ps, inserting buffers"
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
+  detailed_placement
+  check_placement -verbose
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments -verbose 1
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+
+# Timing after the repair
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -group_path_count 20 -format end
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco: wrote $::env(RESULTS_DIR)/5_route.odb"
