@@ -15,8 +15,8 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed wires and give each corner the same parasitics
 # With one read the fast corner's hold came out a few ps off sign-off's, so each corner reads the file.
+define_process_corner -ext_model_index 0 X
 proc extract_corners {spef} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -28,6 +28,35 @@ puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
+# Speed up drivers whose output slope comes near the limit
+# Routed wires can take a slope a few ps past what repair left at placement. The faster twin has the same
+# layout, so the swap keeps every wire. A swapped cell's nets lose their parasitics in this session (setup
+# read -2.9 ns), so the wires are extracted again after each round of swaps.
+set slope_limit $::env(ECO_SLOPE_LIMIT)
+set faster {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  set slope [get_property $pin slew_max]
+  if {[string is double -strict $slope] && $slope > $slope_limit} {
+    dict set faster [get_full_name [get_cells -of_objects $pin]] [format %.1f $slope]
+  }
+}
+set sped 0
+dict for {name slope} $faster {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+    if {[get_lib_cells -quiet */$twin] ne ""} {
+      replace_cell $cell $twin
+      puts "eco: $name ($master) drives a $slope ps slope, now $twin"
+      incr sped
+    }
+  }
+}
+puts "eco: [dict size $faster] drivers over $slope_limit ps of slope, $sped made faster"
+if {$sped > 0} {
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
+}
+
 # Slow down the data cells of each path short of the hold margin
 # An RVT cell has the same layout as its LVT and SLVT twins, so a swap keeps every wire. A cell is swapped
 # only where its worst setup slack leaves room for the slower twin.
@@ -35,8 +64,8 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_room $::env(ECO_SETUP_ROOM)
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set paths [find_timing_paths -path_delay min -from [all_registers] -slack_max $hold_margin \
+    -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $paths] == 0} {
     break
   }
@@ -63,7 +92,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set pin [get_pins $name]
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || ![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
+    if {[dict exists $faster [get_full_name $cell]] || [string match ICG* $master]
+        || ![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
       continue
     }
     if {[get_lib_cells -quiet */$twin] eq "" || [get_property $pin slack_max] < $setup_room} {
@@ -77,14 +107,21 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$swaps == 0} {
     break
   }
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }
 puts "eco: $swapped cells made RVT"
 report_worst_slack -min
 
-# Buffer what the swaps left short of zero, and route again
+# Buffer what the swaps left short of zero between registers, and route again
+# Paths from input ports are left to sign-off, because their budgets follow the mean clock arrival of one
+# corner, which this session of two corners does not give (run 014: -4.15 ps here, met at sign-off).
 # The router lays new wires over kept ones on this database (over 300,000 markers in its first pass), so
 # the signal wires are all removed and routed again from the updated guides.
-set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set worst 0
+set worst_path [find_timing_paths -path_delay min -from [all_registers] -group_path_count 1]
+if {[llength $worst_path] > 0} {
+  set worst [get_property [lindex $worst_path 0] slack]
+}
 if {$worst < 0} {
   puts "eco: hold slack still [format %.2f $worst] ps, inserting buffers"
   remove_fillers
@@ -115,10 +152,10 @@ if {$worst < 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  extract_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
 }
 
 # Timing after the repair
+extract_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min

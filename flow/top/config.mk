@@ -64,5 +64,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
 # reads the extracted wires of each corner, as sign-off does, and aims at 3 ps. It swaps data cells to RVT
 # where setup keeps 40 ps, and buffers and routes again only what that leaves below zero.
 export ECO_HOLD_MARGIN = 3
+# Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin.
+export ECO_SLOPE_LIMIT = 300
 export ECO_SETUP_ROOM = 40
 export ECO_BUFFER_PERCENT = 5
