@@ -160,6 +160,16 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 26,625
      - 3,638
+   * - `014 <014_top_on_resized_tile.rst>`_
+     - top
+     - GDS, whole sign-off run before the ECO
+     - +46.9
+     - 0
+     - +0.5
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 44,275
+     - 7,792
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed tile and run 011 the first routed top. For routed runs the DRC column gives the
