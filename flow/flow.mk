@@ -236,7 +236,8 @@ signoff-top: top-final
 
 # Hand-off views
 # GDS, LEF, netlist, parasitics and constraints of both levels, and the tile's Liberty view of each corner,
-# each written in a session with that corner alone.
+# each written in a session with that corner alone. The constraints are those that the flow wrote out, with
+# every port budget resolved, since the source files compute them with the sign-off tool's helper.
 HANDOFF := $(FLOW_ROOT)/build/handoff
 HANDOFF_TILE := $(HANDOFF)/tvsr_tile
 HANDOFF_TOP := $(HANDOFF)/tvsr_top
@@ -249,12 +250,12 @@ handoff: tile-views top-final
 	for corner in slow typical fast; do cp $(TILE_WORK)/views/tvsr_tile_$$corner.lib $(HANDOFF_TILE)/; done
 	cp $(TILE_WORK)/results/6_final.v $(HANDOFF_TILE)/tvsr_tile.v
 	cp $(TILE_WORK)/results/6_final.spef $(HANDOFF_TILE)/tvsr_tile.spef
-	cp $(FLOW_ROOT)/constraints/tvsr_tile.sdc $(HANDOFF_TILE)/tvsr_tile.sdc
+	cp $(TILE_WORK)/results/6_final.sdc $(HANDOFF_TILE)/tvsr_tile.sdc
 	cp $(TOP_WORK)/results/6_final.gds $(HANDOFF_TOP)/tvsr_top.gds
 	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/top_abstract.tcl \
 		ABSTRACT_OUT=$(HANDOFF_TOP)/tvsr_top.lef RUN_LOG_NAME_STEM=handoff_abstract
 	cp $(TOP_WORK)/results/6_final.v $(HANDOFF_TOP)/tvsr_top.v
 	cp $(TOP_WORK)/results/6_final.spef $(HANDOFF_TOP)/tvsr_top.spef
-	cp $(FLOW_ROOT)/constraints/tvsr_top.sdc $(HANDOFF_TOP)/tvsr_top.sdc
+	cp $(TOP_WORK)/results/6_final.sdc $(HANDOFF_TOP)/tvsr_top.sdc
 	cd $(HANDOFF) && for file in tvsr_tile/* tvsr_top/*; do test -s $$file || { echo "FAIL handoff: $$file is empty"; exit 1; }; done
 	@echo "handoff: views of both levels in $(HANDOFF)"
