@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+file delete -force $results/5_4_eco_rerouted
+set swap_list {}
 
 # Cells and layers as in the flow
 set_dont_use $::env(DONT_USE_CELLS)
@@ -47,6 +50,7 @@ dict for {name slope} $faster {
   if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
     if {[get_lib_cells -quiet */$twin] ne ""} {
       replace_cell $cell $twin
+      lappend swap_list [list $name $twin]
       puts "eco: $name ($master) drives a $slope ps slope, now $twin"
       incr sped
     }
@@ -100,6 +104,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     replace_cell $cell $twin
+    lappend swap_list [list [get_full_name $cell] $twin]
     incr swaps
   }
   puts "eco: round $round, [llength $paths] endpoints short of the margin, $swaps cells made RVT"
@@ -111,6 +116,16 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco: $swapped cells made RVT"
 report_worst_slack -min
+
+# Keep the swaps for a session of their own
+# Extraction drops the router's patches from this session's database, so the swaps are applied again to the
+# routed database as read (flow/scripts/eco_apply.tcl), unless this session routes again.
+set channel [open $results/5_4_eco_swaps.tcl w]
+foreach swap $swap_list {
+  puts $channel "replace_cell \[get_cells {[lindex $swap 0]}\] [lindex $swap 1]"
+}
+close $channel
+puts "eco: [llength $swap_list] swaps written to $results/5_4_eco_swaps.tcl"
 
 # Buffer what the swaps left short of zero between registers, and route again
 # Paths from input ports are left to sign-off, because their budgets follow the mean clock arrival of one
@@ -152,6 +167,11 @@ if {$worst < 0} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+
+  # Write the database before extraction drops the new patches
+  write_db $results/5_route.odb
+  close [open $results/5_4_eco_rerouted w]
+  puts "eco: wrote $results/5_route.odb"
 }
 
 # Timing after the repair
@@ -161,5 +181,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay min -group_path_count 20 -format end
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts "eco: wrote $::env(RESULTS_DIR)/5_route.odb"
