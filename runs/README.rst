@@ -170,7 +170,19 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 44,275
      - 7,792
+   * - `015 <015_top_eco_signoff.rst>`_
+     - top
+     - hold ECO, GDS, whole sign-off run (FAIL: the ECO dropped the router's patches)
+     - +5.4
+     - 0
+     - +2.1
+     - not recorded
+     - 0 (router); deck: 28,113 V1.M2.EN.2 and 1,563 other markers
+     - 44,627
+     - 7,816
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
-the first routed tile and run 011 the first routed top. For routed runs the DRC column gives the
-router's checker and the kit deck, which found markers only in rules that stock blocks also break.
+the first routed tile and run 011 the first routed top. Run 015 was built in a second checkout
+of the same commits, beside the main build folder. For routed runs the DRC column gives the
+router's checker and the kit deck, which found markers only in rules that stock blocks also break, except in
+run 015.
