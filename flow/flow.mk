@@ -238,7 +238,7 @@ signoff-top: top-final
 # Hand-off views
 # GDS, LEF, netlist, parasitics and constraints of both levels, and the tile's Liberty view of each corner,
 # each written in a session with that corner alone. The constraints are those that the flow wrote out, with
-# every port budget resolved, since the source files compute them with the sign-off tool's helper.
+# every port budget resolved, since the source files compute them with a procedure of the sign-off tool.
 HANDOFF := $(FLOW_ROOT)/build/handoff
 HANDOFF_TILE := $(HANDOFF)/tvsr_tile
 HANDOFF_TOP := $(HANDOFF)/tvsr_top
