@@ -19,6 +19,12 @@ set routed [string match 6_* $stage]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # Read the extracted wires back
+  # The timer sees no extracted wire until a SPEF is read, and views written without one missed the tile's
+  # clock latency by about 45 ps at the slow corner (run 015).
+  write_spef $views/tvsr_tile_$corner.spef
+  read_spef $views/tvsr_tile_$corner.spef
 }
 
 # Constraints without port drivers
