@@ -200,11 +200,15 @@ $(TOP_WORK)/done/route: $(TOP_WORK)/stamps/route $(TOP_WORK)/done/cts
 
 # Hold repair on the routed database, as an ECO stage
 $(TOP_WORK)/stamps/eco: flow-stamps-force $(TOP_WORK)/stamps/route
-	$(call stamp,$@,$(TOP_WORK)/stamps/route $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/eco_apply.tcl $(TOP_SETTINGS))
+	$(call stamp,$@,$(TOP_WORK)/stamps/route $(addprefix $(SCRIPTS)/,eco_common.tcl eco_hold.tcl eco_apply.tcl eco_slopes.tcl) $(TOP_SETTINGS))
 
 $(TOP_WORK)/done/eco: $(TOP_WORK)/stamps/eco $(TOP_WORK)/done/route
 	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_apply.tcl ECO_SOURCE=5_3_fillcell.odb \
+		ECO_SWAPS=5_4_eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_slopes.tcl RUN_LOG_NAME_STEM=5_6_eco_slopes
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_apply.tcl ECO_SOURCE=5_route.odb \
+		ECO_SWAPS=5_6_eco_slope_swaps.tcl RUN_LOG_NAME_STEM=5_7_eco_apply
 	@touch $@
 
 $(TOP_WORK)/stamps/final: flow-stamps-force $(TOP_WORK)/stamps/eco $(TILE_WORK)/stamps/final

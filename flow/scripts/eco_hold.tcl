@@ -1,31 +1,10 @@
 # Hold repair on the routed database
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set block [ord::get_db_block]
-set results $::env(RESULTS_DIR)
+set eco_database 5_3_fillcell.odb
+source [file join [file dirname [info script]] eco_common.tcl]
 file delete -force $results/5_4_eco_rerouted
 set swap_list {}
 
-# Cells and layers as in the flow
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-
-# Constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Extract the routed wires and give each corner the same parasitics
-# With one read the fast corner's hold came out a few ps off sign-off's, so each corner reads the file.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 extract_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 puts "eco: before repair"
 report_worst_slack -max
@@ -36,27 +15,20 @@ report_worst_slack -min
 # layout, so the swap keeps every wire. A swapped cell's nets lose their parasitics in this session (setup
 # read -2.9 ns), so the wires are extracted again after each round of swaps.
 set slope_limit $::env(ECO_SLOPE_LIMIT)
-set faster {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-  set slope [get_property $pin slew_max]
-  if {[string is double -strict $slope] && $slope > $slope_limit} {
-    dict set faster [get_full_name [get_cells -of_objects $pin]] [format %.1f $slope]
-  }
-}
+set faster [faster_twins $slope_limit]
 set sped 0
-dict for {name slope} $faster {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
-    if {[get_lib_cells -quiet */$twin] ne ""} {
-      replace_cell $cell $twin
-      lappend swap_list [list $name $twin]
-      puts "eco: $name ($master) drives a $slope ps slope, now $twin"
-      incr sped
-    }
+dict for {name swap} $faster {
+  lassign $swap slope master twin
+  if {$twin eq ""} {
+    puts "eco: $name ($master) drives a $slope ps slope and has no faster twin"
+    continue
   }
+  replace_cell [get_cells $name] $twin
+  lappend swap_list [list $name $twin]
+  puts "eco: $name ($master) drives a $slope ps slope, now $twin"
+  incr sped
 }
-puts "eco: [dict size $faster] drivers over $slope_limit ps of slope, $sped made faster"
+puts "eco: $sped drivers over $slope_limit ps of slope made faster"
 if {$sped > 0} {
   extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }

@@ -1,0 +1,48 @@
+# Routed database, constraints and extracted wires of an ECO session
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $eco_database 5_1_grt.sdc
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+
+# Cells and layers as in the flow
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and give each corner the same parasitics
+# With one read the fast corner's hold came out a few ps off sign-off's, so each corner reads the file.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Drivers whose output slope passes a limit, each with its slope, its master and its faster twin
+# The twin is empty where no faster flavor exists.
+proc faster_twins {limit} {
+  set twins {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set slope [get_property $pin slew_max]
+    if {![string is double -strict $slope] || $slope <= $limit} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+      set twin ""
+    }
+    if {$twin ne "" && [get_lib_cells -quiet */$twin] eq ""} {
+      set twin ""
+    }
+    dict set twins [get_full_name $cell] [list [format %.1f $slope] $master $twin]
+  }
+  return $twins
+}
