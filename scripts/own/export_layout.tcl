@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 
 # Extract with the kit's rules, or estimate from placement where asked
 # Estimated parasitics give estimates only, so an unrouted layout is refused unless OWN_ESTIMATE is 1.
-set spef $folder/parasitics/slow.spef
+set spef $folder/parasitics/SS.spef
 if {$routed > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -55,7 +55,7 @@ if {$routed > 0} {
   exit 1
 }
 
-# Link the fast corner's file
+# Link the fast corner's file, under sign-off's names
 # The kit has one set of extraction rules for every corner.
-file delete -force $folder/parasitics/fast.spef
-file link -symbolic $folder/parasitics/fast.spef slow.spef
+file delete -force $folder/parasitics/FF.spef
+file link -symbolic $folder/parasitics/FF.spef SS.spef

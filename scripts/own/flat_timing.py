@@ -10,6 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 LIMIT_PS = 10.0
+KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 
 
@@ -28,8 +29,8 @@ def session(args, view, corner):
         "OWN_TILE_VIEW": args.tile_view.format(corner=corner),
         "OWN_TILE_NETLIST": args.tile_netlist,
         "OWN_TOP_NETLIST": args.top_netlist,
-        "OWN_TILE_SPEF": args.tile_spef.format(corner=corner),
-        "OWN_TOP_SPEF": args.top_spef.format(corner=corner),
+        "OWN_TILE_SPEF": args.tile_spef.format(kit_corner=KIT_CORNERS[corner]),
+        "OWN_TOP_SPEF": args.top_spef.format(kit_corner=KIT_CORNERS[corner]),
         "OWN_SDC": args.sdc,
     })
     report(f"{view} view at {corner} started (log {log})")
@@ -53,8 +54,8 @@ def main():
     parser.add_argument("--tile-view", required=True, help="Liberty view, with {corner}")
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--tile-spef", required=True, help="with {corner}")
-    parser.add_argument("--top-spef", required=True, help="with {corner}")
+    parser.add_argument("--tile-spef", required=True, help="with {kit_corner}, SS or FF")
+    parser.add_argument("--top-spef", required=True, help="with {kit_corner}, SS or FF")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()

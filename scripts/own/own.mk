@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
 # Databases, views and sign-off outputs
-# Each sign-off output folder holds layout/final.v and parasitics/CORNER.spef after a whole run. Before that,
+# Each sign-off output folder holds layout/final.v and parasitics/SS.spef and FF.spef after a whole run. Before that,
 # make own-export writes the same files from the databases, and OWN_TILE_LAYOUT and OWN_TOP_LAYOUT can point there.
 OWN_TILE_ODB ?= $(OWN_ROOT)/build/flow_tile/results/6_final.odb
 OWN_TOP_ODB ?= $(OWN_ROOT)/build/flow_top/results/6_final.odb
@@ -97,15 +97,15 @@ own-scan-top:
 # Clock arrival at every flop and register file from the clk port, one corner a session
 own-clock-tree:
 	@$(call own_need,own-clock-tree,$(OWN_TILE_LAYOUT)/layout/final.v $(OWN_TOP_LAYOUT)/layout/final.v \
-		$(foreach corner,slow fast,$(OWN_TILE_LAYOUT)/parasitics/$(corner).spef $(OWN_TOP_LAYOUT)/parasitics/$(corner).spef))
+		$(foreach corner,SS FF,$(OWN_TILE_LAYOUT)/parasitics/$(corner).spef $(OWN_TOP_LAYOUT)/parasitics/$(corner).spef))
 	@mkdir -p $(OWN_BUILD)/clock_tree
 	@status=0; \
 	for corner in slow fast; do \
-		if [ $$corner = slow ]; then libraries="$(OWN_LIBERTY_slow)"; else libraries="$(OWN_LIBERTY_fast)"; fi; \
+		if [ $$corner = slow ]; then libraries="$(OWN_LIBERTY_slow)"; spef=SS; else libraries="$(OWN_LIBERTY_fast)"; spef=FF; fi; \
 		echo "own-clock-tree: flat timing at the $$corner corner"; \
 		OWN_VIEW=flat OWN_CORNER=$$corner OWN_LIBERTY="$$libraries" OWN_SDC=$(OWN_SDC) \
 		OWN_TILE_NETLIST=$(OWN_TILE_LAYOUT)/layout/final.v OWN_TOP_NETLIST=$(OWN_TOP_LAYOUT)/layout/final.v \
-		OWN_TILE_SPEF=$(OWN_TILE_LAYOUT)/parasitics/$$corner.spef OWN_TOP_SPEF=$(OWN_TOP_LAYOUT)/parasitics/$$corner.spef \
+		OWN_TILE_SPEF=$(OWN_TILE_LAYOUT)/parasitics/$$spef.spef OWN_TOP_SPEF=$(OWN_TOP_LAYOUT)/parasitics/$$spef.spef \
 		sta -no_splash -exit $(OWN_SCRIPTS)/clock_tree.tcl > $(OWN_BUILD)/clock_tree/$$corner.log 2>&1; \
 		result=$$?; \
 		grep -E "^(timing|clock|FIGURE|PASS|FAIL|Error)" $(OWN_BUILD)/clock_tree/$$corner.log; \
@@ -118,12 +118,12 @@ own-flat-timing:
 	@mkdir -p $(OWN_BUILD)
 	@$(call own_need,own-flat-timing,$(OWN_TILE_LAYOUT)/layout/final.v $(OWN_TOP_LAYOUT)/layout/final.v \
 		$(OWN_TILE_VIEWS)/tvsr_tile_slow.lib $(OWN_TILE_VIEWS)/tvsr_tile_fast.lib \
-		$(foreach corner,slow fast,$(OWN_TILE_LAYOUT)/parasitics/$(corner).spef $(OWN_TOP_LAYOUT)/parasitics/$(corner).spef))
+		$(foreach corner,SS FF,$(OWN_TILE_LAYOUT)/parasitics/$(corner).spef $(OWN_TOP_LAYOUT)/parasitics/$(corner).spef))
 	@set -o pipefail; $(PYTHON) -B $(OWN_SCRIPTS)/flat_timing.py --work $(OWN_BUILD)/flat_timing --jobs $(OWN_JOBS) \
 		--liberty-slow "$(OWN_LIBERTY_slow)" --liberty-fast "$(OWN_LIBERTY_fast)" \
 		--tile-view "$(OWN_TILE_VIEWS)/tvsr_tile_{corner}.lib" --sdc $(OWN_SDC) \
 		--tile-netlist $(OWN_TILE_LAYOUT)/layout/final.v --top-netlist $(OWN_TOP_LAYOUT)/layout/final.v \
-		--tile-spef "$(OWN_TILE_LAYOUT)/parasitics/{corner}.spef" --top-spef "$(OWN_TOP_LAYOUT)/parasitics/{corner}.spef" \
+		--tile-spef "$(OWN_TILE_LAYOUT)/parasitics/{kit_corner}.spef" --top-spef "$(OWN_TOP_LAYOUT)/parasitics/{kit_corner}.spef" \
 		2>&1 | tee $(OWN_BUILD)/flat_timing.log \
 		|| { echo "FAIL own-flat-timing: see $(OWN_BUILD)/flat_timing.log"; exit 1; }
 
