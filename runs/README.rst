@@ -180,9 +180,29 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router); deck: 28,113 V1.M2.EN.2 and 1,563 other markers
      - 44,627
      - 7,816
+   * - `016 <016_top_eco_views.rst>`_
+     - top
+     - run 015's route, fixed hold ECO, late slope swaps, GDS, whole sign-off run (OPEN: port skew)
+     - +2.2
+     - 0
+     - +0.5
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 44,627
+     - 7,816
+   * - `018 <018_port_register_groups.rst>`_
+     - top
+     - clock tree, four variants on run 015's placement (not adopted)
+     - -24.1 to +25.7
+     - not recorded
+     - -48.5 to +9.6
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed tile and run 011 the first routed top. Run 015 was built in a second checkout
-of the same commits, beside the main build folder. For routed runs the DRC column gives the
+of the same commits, beside the main build folder, and run 016 repaired its database in the main one. For routed runs the DRC column gives the
 router's checker and the kit deck, which found markers only in rules that stock blocks also break, except in
 run 015.
