@@ -190,6 +190,26 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 44,627
      - 7,816
+   * - `017 <017_clean_make_signoff.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run (PASS)
+     - +75.5
+     - 0
+     - +11.3
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 26,625
+     - 3,638
+   * - `017 <017_clean_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run (OPEN with the current pending list: setup, port skew)
+     - -12.3
+     - -18.1
+     - +0.1
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 48,836
+     - 8,122
    * - `018 <018_port_register_groups.rst>`_
      - top
      - clock tree, four variants on run 015's placement (not adopted)
