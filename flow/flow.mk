@@ -142,7 +142,7 @@ tile-check: $(TILE_WORK)/done/place
 
 # Top level on the tile's views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-triage top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-triage top-clock-groups top-check
 
 top-synth: $(TOP_WORK)/done/synth
 top-floorplan: $(TOP_WORK)/done/floorplan
@@ -225,6 +225,11 @@ $(TOP_WORK)/done/final: $(TOP_WORK)/stamps/final $(TOP_WORK)/done/eco $(TILE_WOR
 top-triage:
 	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/triage.py TRIAGE_STAGE=$(TRIAGE_STAGE) \
 		TRIAGE_CORNER=$(TRIAGE_CORNER) CORNERS=$(TRIAGE_CORNER) RUN_LOG_NAME_STEM=triage_$(TRIAGE_STAGE)_$(TRIAGE_CORNER)
+
+# Clock arrival by branch of the top's tree, at one corner of one stage (4_cts, 5_1_grt or 6_final)
+top-clock-groups:
+	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/clock_groups.tcl GROUP_STAGE=$(TRIAGE_STAGE) \
+		GROUP_CORNER=$(TRIAGE_CORNER) CORNERS=$(TRIAGE_CORNER) RUN_LOG_NAME_STEM=clock_groups_$(TRIAGE_STAGE)_$(TRIAGE_CORNER)
 
 top-check: $(TOP_WORK)/done/place
 	openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \

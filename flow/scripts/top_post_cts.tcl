@@ -3,6 +3,77 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the branch of a clock pin
+# Walking up through buffers, a branch is named by the first clock gate that it meets, and the ungated
+# register tree by the clock port.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ungated
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return gated
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+
+# Latest arrival of the ungated and the gated registers at the slow corner
+proc latest_arrivals {} {
+  sta::worst_slack_cmd max
+  set latest [dict create ungated 0.0 gated 0.0 other 0.0]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || $master eq "tvsr_tile"} {
+      continue
+    }
+    set branch [clock_branch [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} {
+      continue
+    }
+    set time [sta::time_sta_ui [dict get $times clk slow]]
+    dict set latest $branch [expr {max([dict get $latest $branch], $time)}]
+  }
+  return $latest
+}
+
+# Trim the delay buffers ahead of the ungated register tree
+# The tree builder delays the ungated tree to match the tiles' flops by its own estimate, which came out
+# about 100 ps late at the slow corner (run 017). Delay buffers are taken off its root while its latest
+# register is later than the latest gated one.
+set ungated_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+while 1 {
+  set latest [latest_arrivals]
+  puts [format "cts: latest ungated register at %.1f ps, gated at %.1f ps at the slow corner" \
+    [dict get $latest ungated] [dict get $latest gated]]
+  set input [$ungated_root findITerm A]
+  set delay_net [$input getNet]
+  set delay_buffer [[$delay_net getFirstOutput] getInst]
+  if {![string match delaybuf* [$delay_buffer getName]] || [dict get $latest ungated] <= [dict get $latest gated]} {
+    break
+  }
+  puts "cts: [$delay_buffer getName] taken off the ungated register tree"
+  set upstream [[$delay_buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $delay_net
+  estimate_parasitics -placement
+}
 
 # Clock lead of the register files at the fast corner
 # The register files need 50 ps of hold on every input, and 10 ps of uncertainty comes on top. An RVT
@@ -103,7 +174,10 @@ set register_mean [mean_clock_arrival clk fast]
 set target [expr {$register_mean - $lead}]
 puts [format "cts: registers at %.1f ps at the fast corner, register file clocks planned at %.1f ps" $register_mean $target]
 
-# Give each register file a clock buffer of its own beside its clock pins
+# Give each register file a clock buffer of its own beside its clock pins, and a launch buffer
+# The launch buffer stands beside the tap that feeds the register file and drives the long wire, so that
+# the tap carries one more input and not up to 200 um of wire. Run 017 hung the wires on the taps, which
+# made the whole ungated tree about 90 ps later at the slow corner.
 set offset [ord::microns_to_dbu 4.0]
 set index 0
 dict for {name clocks} $::register_file_clocks {
@@ -122,7 +196,15 @@ dict for {name clocks} $::register_file_clocks {
   foreach clock $clocks {
     [$macro findITerm [lindex $clock 0]] connect $clock_net
   }
-  dict set register_file_buffers $name $buffer
+  set launch [odb::dbInst_create $block $clock_buffer "register_file_launch_$index"]
+  $launch setLocation $buffer_x $pin_y
+  $launch setPlacementStatus PLACED
+  set launch_net [odb::dbNet_create $block "register_file_launch_clk_$index"]
+  $launch_net setSigType CLOCK
+  [$launch findITerm Y] connect $launch_net
+  [$buffer findITerm A] connect $launch_net
+  dict set register_file_buffers $name $launch
+  dict set ::register_file_sites $name [list $buffer_x $pin_y]
   incr index
 }
 global_connect
@@ -135,7 +217,7 @@ proc hang_register_file {name buffer taps target} {
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  lassign [$buffer getLocation] buffer_x buffer_y
+  lassign [dict get $::register_file_sites $name] buffer_x buffer_y
   set ranked {}
   foreach tap $taps {
     lassign [$tap getLocation] x y
@@ -144,7 +226,7 @@ proc hang_register_file {name buffer taps target} {
     if {$distance > $::reach || $arrival eq {}} {
       continue
     }
-    set estimate [expr {$arrival + $::buffer_delay + $::wire_delay * [ord::dbu_to_microns $distance]}]
+    set estimate [expr {$arrival + 2 * $::buffer_delay + $::wire_delay * [ord::dbu_to_microns $distance]}]
     lappend ranked [list [expr {abs($estimate - $target)}] $tap]
   }
   if {$ranked eq {}} {
@@ -153,6 +235,7 @@ proc hang_register_file {name buffer taps target} {
   set best {}
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
     set tap [lindex $candidate 1]
+    $buffer setLocation {*}[$tap getLocation]
     $input connect [[$tap findITerm Y] getNet]
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -165,6 +248,7 @@ proc hang_register_file {name buffer taps target} {
     }
     $input disconnect
   }
+  $buffer setLocation {*}[[lindex $best 1] getLocation]
   $input connect [[[lindex $best 1] findITerm Y] getNet]
 }
 
