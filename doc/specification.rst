@@ -470,6 +470,14 @@ drive them, inside the 100 ps spread, in place of thousands of hold buffers. The
 where it shrinks to about half of its SS value, and the registers that drive macro pins are RVT. Hold buffers at
 the macro pins are the fallback, with room left for about five an input.
 
+The flow builds the tree in three parts. The tree builder clocks the tiles and the clock gates from one tree,
+which allows for each tile's insertion delay as its view states it, and the ungated registers from another. It
+then delays the ungated tree by its own estimate to meet the tiles' flops, which came out about 100 ps late at
+SS, so the flow takes those delay buffers off again while the latest ungated register is later than the latest
+gated one. The register files are taken off the clock before the tree is built. Each is then hung on a buffer
+of the ungated tree through a launch buffer beside that buffer, which drives the long wire, and a clock buffer
+beside the macro's clock pins, and is placed 30 ps ahead of the registers' mean arrival at FF.
+
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The tile gets 1%
 and the top 2%. The top's analysis is fed at the SoC's bumps on a 50 um grid, as points along the M9 straps under
 each 16 um bump pad, and counts 2.0 mW for each macro (36 mW for the 18). The kit's macro view already charges

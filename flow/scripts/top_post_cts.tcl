@@ -77,9 +77,10 @@ while 1 {
 
 # Clock lead of the register files at the fast corner
 # The register files need 50 ps of hold on every input, and 10 ps of uncertainty comes on top. An RVT
-# driver gives about 40 ps of clock-to-output at the fast corner, so the macro clock is set 40 ps ahead of
-# the registers there, which leaves the rest to a few hold buffers. The lead about doubles at the slow corner.
-set lead 40.0
+# driver gives about 40 ps of clock-to-output at the fast corner, so a lead of 30 ps there covers the hold
+# with about 10 ps in hand and leaves the rest to hold buffers. The lead grows by half at the slow corner,
+# where 40 ps made the register files the earliest sinks and widened the spread to 97 ps (record 019).
+set lead 30.0
 set ::buffer_delay 15.0
 set ::reach [ord::microns_to_dbu 200.0]
 
