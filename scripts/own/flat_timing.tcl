@@ -2,14 +2,18 @@
 
 source [file join [file dirname [info script]] load_timing.tcl]
 
-# Return the worst slack of the paths selected, or none
+# Return the worst slack of the paths selected, or none, and name the worst path's ends
 proc worst_slack {delay args} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set ends "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
     }
+  }
+  if {$worst ne ""} {
+    puts "timing: worst $delay path [format %.2f $worst] ps: $ends"
   }
   return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
 }
