@@ -29,7 +29,73 @@ dict for {name swap} $faster {
   incr sped
 }
 puts "eco: $sped drivers over $slope_limit ps of slope made faster"
-if {$sped > 0} {
+
+# Latest clock arrival at the slow corner, the tiles' flops included
+# A tile's flops come the view's longest clock tree path after its clock pin, with the late derate that the
+# constraints give every cell.
+set tile_tree 0.0
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    set tile_tree [expr {max($tile_tree, $value)}]
+  }
+}
+if {$tile_tree == 0.0} {
+  error "eco: no clock tree path in the tile's slow view"
+}
+set latest 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "tvsr_tile"} {
+    set arrival [expr {$arrival + 1.05 * $tile_tree}]
+  }
+  set latest [expr {max($latest, $arrival)}]
+}
+puts [format "eco: latest clock arrival %.1f ps at the slow corner" $latest]
+
+# Slow the clock buffers of the register files that arrive too far ahead at the slow corner
+# The tree sets the register files' lead at FF, and it grows at SS, where the earliest came 117 ps ahead of
+# the latest tile flop in run 020 against a spread of 100 ps. The RVT twins of a register file's two clock
+# buffers add about 20 ps at SS and 7 ps at FF and keep every wire. A register file is slowed only where its
+# inputs keep 10 ps of hold at FF for the 7 ps.
+set spread_limit 100.0
+set spread_margin 5.0
+set slowed 0
+foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+  set name [get_full_name $macro]
+  set arrival [get_property [get_pins $name/wclk] arrival_max_rise]
+  if {$arrival >= $latest - $spread_limit + $spread_margin} {
+    continue
+  }
+  set inputs [get_pins -of_objects $macro -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -to $inputs -group_path_count 1] 0] slack]
+  if {$hold < 10.0} {
+    puts [format "eco: %s clocked at %.1f ps, kept for its %.1f ps of hold" $name $arrival $hold]
+    continue
+  }
+  set buffers {}
+  set net [[[sta::sta_to_db_inst $macro] findITerm wclk] getNet]
+  foreach step {1 2} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach buffer $buffers {
+    set master [[$buffer getMaster] getName]
+    if {![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
+      continue
+    }
+    replace_cell [get_cells [$buffer getName]] $twin
+    lappend swap_list [list [$buffer getName] $twin]
+  }
+  puts [format "eco: %s clocked at %.1f ps with %.1f ps of hold, clock buffers made RVT" $name $arrival $hold]
+  incr slowed
+}
+puts "eco: $slowed register files clocked later"
+
+if {$sped > 0 || $slowed > 0} {
   extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }
 
@@ -40,7 +106,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_room $::env(ECO_SETUP_ROOM)
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -from [all_registers] -slack_max $hold_margin \
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
     -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $paths] == 0} {
     break
@@ -99,13 +165,14 @@ foreach swap $swap_list {
 close $channel
 puts "eco: [llength $swap_list] swaps written to $results/5_4_eco_swaps.tcl"
 
-# Buffer what the swaps left short of zero between registers, and route again
-# Paths from input ports are left to sign-off, because their budgets follow the mean clock arrival of one
-# corner, which this session of two corners does not give (run 014: -4.15 ps here, met at sign-off).
+# Buffer what the swaps left short of zero, and route again
+# Paths from input ports read a few ps worse here than at sign-off, which times one corner a session (run 020:
+# -10.2 ps here and -1.8 ps at sign-off on a scan input), so they are repaired here with some to spare. Run
+# 020 left them to sign-off and missed hold there.
 # The router lays new wires over kept ones on this database (over 300,000 markers in its first pass), so
 # the signal wires are all removed and routed again from the updated guides.
 set worst 0
-set worst_path [find_timing_paths -path_delay min -from [all_registers] -group_path_count 1]
+set worst_path [find_timing_paths -path_delay min -group_path_count 1]
 if {[llength $worst_path] > 0} {
   set worst [get_property [lindex $worst_path 0] slack]
 }
