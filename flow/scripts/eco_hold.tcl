@@ -58,10 +58,11 @@ puts [format "eco: latest clock arrival %.1f ps at the slow corner" $latest]
 # Slow the clock buffers of the register files that arrive too far ahead at the slow corner
 # The tree sets the register files' lead at FF, and it grows at SS, where the earliest came 117 ps ahead of
 # the latest tile flop in run 020 against a spread of 100 ps. The RVT twins of a register file's two clock
-# buffers add about 20 ps at SS and 7 ps at FF and keep every wire. A register file is slowed only where its
-# inputs keep 10 ps of hold at FF for the 7 ps.
+# buffers add about 20 ps at SS and 7 ps at FF and keep every wire. The views place the latest tile flop 12 ps
+# earlier than flat timing does (536.0 against 547.8 ps in run 020), so the margin covers that. A register
+# file is slowed only where its inputs keep 5 ps of hold at FF, and the hold repair below mends the rest.
 set spread_limit 100.0
-set spread_margin 5.0
+set spread_margin 15.0
 set slowed 0
 foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
   set name [get_full_name $macro]
@@ -71,7 +72,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
   }
   set inputs [get_pins -of_objects $macro -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
   set hold [get_property [lindex [find_timing_paths -path_delay min -to $inputs -group_path_count 1] 0] slack]
-  if {$hold < 10.0} {
+  if {$hold < 5.0} {
     puts [format "eco: %s clocked at %.1f ps, kept for its %.1f ps of hold" $name $arrival $hold]
     continue
   }
