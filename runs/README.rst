@@ -220,6 +220,36 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not run
      - not recorded
      - not recorded
+   * - `019 <019_top_clock_balance.rst>`_
+     - top
+     - clock tree, four variants on run 017's placement, and global route of one (variant D adopted)
+     - +4.3 to +19.0
+     - 0
+     - +6.9 (clock tree), -5.3 (global route of C, FF)
+     - not recorded
+     - not run
+     - 42,130 (global route of C)
+     - 7,637 (global route of C)
+   * - `020 <020_clean_make_signoff.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run (PASS)
+     - +75.5
+     - 0
+     - +11.3
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 26,625
+     - 3,638
+   * - `020 <020_clean_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run (FAIL: hold -1.8 ps, two stale pending rows, record)
+     - +45.4
+     - 0
+     - -1.8
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 42,862
+     - 7,690
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed tile and run 011 the first routed top. Run 015 was built in a second checkout
