@@ -250,6 +250,16 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 42,862
      - 7,690
+   * - `021 <021_top_eco_signoff_pass.rst>`_
+     - top
+     - ECO with input ports and later register file clocks on run 020's routed database, GDS, whole sign-off run (PASS)
+     - +30.9
+     - 0
+     - +1.4
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 42,877
+     - 7,691
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed tile and run 011 the first routed top. Run 015 was built in a second checkout

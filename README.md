@@ -6,17 +6,19 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-The design is not signed off. The tile gives SIGNOFF PASS (run 013, again on the frozen RTL in run 015 and
-from a clean checkout in run 017). The top's routed database of run 016, after its hold and slope ECO, gives
-SIGNOFF OPEN: every check passes but port skew, which stands in the pending list. Clock spread and flat timing
-at the tile boundary, which the project's own checks measure, stand open as well. `make signoff` from a clean
-checkout (run 017) built both levels to GDS, and its top gives SIGNOFF OPEN with the current pending list, but
-the top, the first on correct tile views, has a worse clock tree: insertion delay 630.3 ps against 600 ps,
-port skew 90.2 ps and a 12.3 ps setup miss on a scan input.
+The design is not signed off. Both levels give SIGNOFF PASS: the tile from a clean checkout (run 020, as
+in runs 013 to 017), and the top on run 020's routed database after the ECO of commit 204cbc8 (run 021). Two of
+the project's own checks still fail. The clock spread is 103.8 ps at SS against 100 ps, and the top timed on
+the tile's views differs from flat timing by up to 60.2 ps, where flat timing also finds 1.5 ps of hold missing
+at FF inside tile 3. `make signoff` from a clean checkout (run 020, commit b6ca1c1) ended in FAIL on a 1.8 ps
+hold miss that the ECO now repairs, on two pending rows that the run had cleared, on the record and on those
+two checks. Run 021 reran the ECO and every step after it with `make` in a copy of run 020's build folder, in
+which the content stamps kept synthesis, placement, clock tree and routing. A clean `make signoff` of the
+current commit has not been run.
 
-![Top level after routing and the ECO, run 016](runs/tvsr_top_layout.png)
+![Top level after routing and the ECO, run 021](runs/tvsr_top_layout.png)
 
-The picture shows the routed top of run 016: the eight tiles in two columns, the estimate-buffer macros along
+The picture shows the routed top of run 021: the eight tiles in two columns, the estimate-buffer macros along
 the field's edges, the input buffer and feeder at the south, and the network's delay lines running up the
 middle to the tiles that they feed.
 
@@ -27,21 +29,21 @@ paths through the macros as estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +75.5 ps; top +2.2 ps (sign-off, on the tile's views with their wires); -12.3 ps from a clean checkout (open) | 013, 016, 017 |
-| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +11.3 ps; top +0.5 ps | 013, 016 |
-| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 016 |
-| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 71.4 ps (016) and 90.2 ps (017) against 50 ps (open) | 016, 017 |
-| Insertion delay from the corner, skew | 600 ps, 100 ps | 543.5 ps; spread 173.8 ps at SS, 121.6 ps at FF (016); 630.3 ps and 226.0 ps from a clean checkout (017) (open) | 016, 017, own-clock-tree |
-| SLVT share of cells | 28% | tile 23.9%, top 17.7%, whole design 22.9% | 016, own-threshold |
-| Tile utilization | 58% final | 57.5% after routing | 013, own-floorplan |
-| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um) | 016, own-floorplan |
-| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.17%; top 1.54% | 013, 016 |
-| Top on tile models against flat timing | 10 ps | setup out of the tiles within 4.1 ps; into the tiles 61.2 to 70.5 ps, hold 10.3 to 27.2 ps apart; flat hold -7.6 ps into tile 6 (016); 32.8 to 35.4 ps and 8.2 to 22.4 ps apart, flat hold -1.9 ps (017) (open) | 016, 017, own-flat-timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +75.5 ps; top +30.9 ps (sign-off, on the tile's views with their wires) | 020, 021 |
+| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +11.3 ps; top +1.4 ps; flat timing -1.5 ps inside tile 3 (open) | 020, 021, own-flat-timing |
+| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 021 |
+| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 33.4 ps against 50 ps | 021 |
+| Insertion delay from the corner, skew | 600 ps, 100 ps | 546.8 ps; spread 103.8 ps at SS (open), 73.0 ps at FF | 021, own-clock-tree |
+| SLVT share of cells | 28% | tile 23.9%, top 18.4%, whole design 23.0% | 021, own-threshold |
+| Tile utilization | 58% final | 57.5% after routing | 020, own-floorplan |
+| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um) | 021, own-floorplan |
+| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.17%; top 1.68% | 020, 021 |
+| Top on tile models against flat timing | 10 ps | setup out of the tiles within 5.2 ps; setup into the tiles 13.3 to 60.2 ps and hold 13.7 to 25.6 ps apart (open) | 021, own-flat-timing |
 | 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | bench |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; lines 99.2%, branches 99.5%; mutant checks pass | 016, 013 |
-| Gate simulation | every run on both netlists | top 24 of 24 items, tile passes | 016, 013 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the top's 150,667 markers lie in 18 rules that stock blocks also break | 013, 016 |
-| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 016, own-scan-tile, own-scan-top |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; lines 99.2%, branches 99.5%; mutant checks pass | 021, 020 |
+| Gate simulation | every run on both netlists | top 24 of 24 items, tile passes | 021, 020 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the top's 151,633 markers lie in 18 rules that stock blocks also break | 020, 021 |
+| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 021, own-scan-tile, own-scan-top |
 | Four-state reset | no control output unknown | passes, in CI | own-reset |
 
 ## Size
@@ -63,29 +65,16 @@ report, a review or a failing test.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- The top's port registers are clocked up to 71.4 ps (run 016) and 90.2 ps (run 017) from their mean at SS,
-  against 50 ps, because the tree builder spreads them over leaves about 100 ps apart. Buffers of their own, hung at the mean arrival all at
-  once, did not hold them (record 018).
-- The clock spread is 173.8 ps at SS against 100 ps. The register files are clocked ahead on purpose, the
-  ungated register tree comes after the gated ones, and the tiles' flops come last, because run 015's top
-  was balanced on tile views that stated the tile's clock tree 45 ps short. Insertion delay met 600 ps in run
-  016 and missed it in run 017 (630.3 ps).
-- Run 017's top misses setup by 12.3 ps at SS on three scan input paths (`scan_in[6]` to the first flop of its
-  chain), which run 016's top met. The path has not yet been analysed further.
-- The tile views left out the tile's wires until run 016 (`flow/scripts/tile_views.tcl` extracted and never
-  read the result). With the wires, setup out of the tiles agrees with flat timing within 4.1 ps, but the model
-  writer ignores timing derates, so setup into the tiles and hold stay 10 to 71 ps kinder on the views than in
-  flat timing, and flat timing finds -7.6 ps of hold at FF into tile 6. Sign-off of the top reads the views,
-  so that miss is not in its verdict.
-- With the correct views, the tree builder pushes the ungated register tree later to match the tiles' longer
-  clock tree (record 017), so the next top needs the tiles' clock pins balanced by the flow itself.
-- `make signoff` from a clean checkout (run 017) built both levels, and its top gives SIGNOFF OPEN when judged
-  with the current pending list (run 017b), with the setup miss and port skew open. The command itself ended
-  in FAIL, because the pending list of its commit still held rows that the run had cleared, and the own clock
-  tree and flat timing checks looked for parasitics under names that sign-off does not write (both fixed
-  since). Its insertion delay is 630.3 ps at SS against 600 ps and its spread 226.0 ps, so the figures in the
-  table above that come from run 016 are not what the current flow rebuilds. `make signoff` has not been run
-  again on the current commit.
+- The clock spread is 103.8 ps at SS against 100 ps (run 021). The tree of record 019 and the ECO's later
+  register file clocks brought it from 226.0 ps (run 017), and the earliest sink is now an ungated register of
+  an estimate buffer at 443.0 ps, against a flop of tile 7 at 546.8 ps. At FF it is 73.0 ps.
+- The tile's views do not carry the tile's 5% derate on their setup and hold arcs, and one clock-to-output arc
+  serves both setup and hold, so the top on the views differs from flat timing by up to 60.2 ps on setup into
+  the tiles and 25.6 ps on hold. Setup out of the tiles agrees within 5.2 ps. Flat timing finds -1.5 ps of
+  hold at FF on a scan hop inside tile 3, which the tile timed alone does not show, so the tile needs more hold
+  margin for the top's clock. Sign-off of the top reads the views, so that miss is not in its verdict.
+- `make signoff` has not been run from a clean checkout of the current commit. Run 020 did so at b6ca1c1,
+  and run 021 reran the ECO and what follows it from that build.
 
 ## Using the repository
 
@@ -104,8 +93,8 @@ black box. A clean clone took 11 to 15 min.
 `make signoff` builds every level from the checkout to GDS, including the top's hold and slope ECO on its
 routed database, runs `signoff` at each level and the project's own checks (`make own-checks`), and writes the
 hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and the flow's written SDC of both levels, and the
-tile's Liberty view of each corner) into `build/handoff`. From a clean checkout it took 3 h 46 min at 8
-threads (run 017). `doc/integration.rst` describes the hand-off views. `make help` lists the other targets.
+tile's Liberty view of each corner) into `build/handoff`. From a clean checkout it took 2 h 44 min at 8
+threads (run 020). `doc/integration.rst` describes the hand-off views. `make help` lists the other targets.
 
 | Folder | Contents |
 |---|---|
