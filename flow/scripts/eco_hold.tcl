@@ -59,10 +59,10 @@ puts [format "eco: latest clock arrival %.1f ps at the slow corner" $latest]
 # The tree sets the register files' lead at FF, and it grows at SS, where the earliest came 117 ps ahead of
 # the latest tile flop in run 020 against a spread of 100 ps. The RVT twins of a register file's two clock
 # buffers add about 20 ps at SS and 7 ps at FF and keep every wire. The views place the latest tile flop 12 ps
-# earlier than flat timing does (536.0 against 547.8 ps in run 020), so the margin covers that. A register
+# earlier than flat timing does (536.0 against 547.8 ps in run 020), so the margin of 20 ps covers that. A register
 # file is slowed only where its inputs keep 5 ps of hold at FF, and the hold repair below mends the rest.
 set spread_limit 100.0
-set spread_margin 15.0
+set spread_margin 20.0
 set slowed 0
 foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
   set name [get_full_name $macro]
@@ -96,7 +96,68 @@ foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 }
 puts "eco: $slowed register files clocked later"
 
+# Extract again, since a swapped cell's wires lose their parasitics here
 if {$sped > 0 || $slowed > 0} {
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
+}
+
+# Slow the leaf buffers of the earliest registers at the slow corner
+# In run 021 four leaves of the ungated tree clocked 54 registers at 443 to 447 ps, and the spread came out
+# at 103.8 ps. The RVT twin of a BUFx24 leaf adds 8.5 ps at SS and 3.5 ps at FF and keeps every wire. A leaf
+# is slowed only where its registers keep 5 ps of hold at FF and 20 ps of setup at SS on the paths that they
+# launch.
+set early_leaves {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "tvsr_tile" || [string match ICG* $master]} {
+    continue
+  }
+  if {[get_property $pin arrival_max_rise] >= $latest - $spread_limit + $spread_margin} {
+    continue
+  }
+  set net [[[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]] getNet]
+  set leaf [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$leaf getMaster] getName]]} {
+    dict set early_leaves [$leaf getName] 1
+  }
+}
+set leaves_slowed 0
+foreach name [dict keys $early_leaves] {
+  set leaf [$block findInst $name]
+  set master [[$leaf getMaster] getName]
+  if {![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin] || [get_lib_cells -quiet */$twin] eq ""} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend registers [get_cells [[$iterm getInst] getName]]
+    }
+  }
+  set hold 1e6
+  set setup 1e6
+  set hold_paths [find_timing_paths -path_delay min -to $registers -group_path_count 1]
+  if {[llength $hold_paths] > 0} {
+    set hold [get_property [lindex $hold_paths 0] slack]
+  }
+  set setup_paths [find_timing_paths -path_delay max -from $registers -group_path_count 1]
+  if {[llength $setup_paths] > 0} {
+    set setup [get_property [lindex $setup_paths 0] slack]
+  }
+  if {$hold < 5.0 || $setup < 20.0} {
+    puts [format "eco: leaf %s kept for %.1f ps of hold and %.1f ps of setup" $name $hold $setup]
+    continue
+  }
+  replace_cell [get_cells $name] $twin
+  lappend swap_list [list $name $twin]
+  puts [format "eco: leaf %s with %d registers made RVT (%.1f ps of hold, %.1f ps of setup)" \
+    $name [llength $registers] $hold $setup]
+  incr leaves_slowed
+}
+puts "eco: $leaves_slowed leaf buffers clocked later"
+
+if {$leaves_slowed > 0} {
   extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }
 
