@@ -42,6 +42,9 @@ def session(args, view, corner):
         match = re.match(r"^SLACK (\w+) (\w+) (\w+) (\w+) (\S+)$", line)
         if match:
             slacks[match.group(3, 4)] = None if match.group(5) == "none" else float(match.group(5))
+        match = re.match(r"^DRV (\w+) (\w+) (slew|capacitance) (\d+)$", line)
+        if match:
+            slacks[("drv", match.group(3))] = int(match.group(4))
     report(f"{view} view at {corner} ended with status {status}, {len(slacks)} slacks")
     return status, slacks
 
@@ -71,13 +74,16 @@ def main():
     for corner in ("slow", "fast"):
         flat_status, flat = results[("flat", corner)]
         model_status, model = results[("model", corner)]
-        if flat_status != 0 or model_status != 0 or len(flat) != 6 or len(model) != 6:
+        if flat_status != 0 or model_status != 0 or len(flat) != 8 or len(model) != 8:
             report(f"a session at {corner} failed or gave no slacks")
             failures += 1
             continue
         for check in ("setup", "hold"):
             print(f"FIGURE flat_{check}_slack_{corner}_ps {flat[(check, 'all')]}")
             print(f"FIGURE model_{check}_slack_{corner}_ps {model[(check, 'all')]}")
+            if flat[(check, "all")] is None or flat[(check, "all")] < 0:
+                report(f"flat {check} slack at {corner} is {flat[(check, 'all')]} ps, under 0")
+                failures += 1
             for side in ("into_tiles", "out_of_tiles"):
                 flat_slack = flat[(check, side)]
                 model_slack = model[(check, side)]
@@ -92,6 +98,12 @@ def main():
                 if abs(difference) > LIMIT_PS:
                     report(f"{check} {side} at {corner}: views differ by {difference:.2f} ps, over {LIMIT_PS} ps")
                     failures += 1
+        for rule in ("slew", "capacitance"):
+            print(f"FIGURE flat_{rule}_violations_{corner} {flat[('drv', rule)]}")
+            print(f"FIGURE model_{rule}_violations_{corner} {model[('drv', rule)]}")
+            if flat[("drv", rule)] > 0:
+                report(f"flat timing at {corner} breaks {flat[('drv', rule)]} {rule} limits")
+                failures += 1
 
     # Verdict
     if failures:

@@ -49,3 +49,12 @@ foreach {check delay} {setup max hold min} {
   puts "SLACK $view $corner $check into_tiles [worst_slack $delay $into $inputs]"
   puts "SLACK $view $corner $check out_of_tiles [worst_slack $delay -through $outputs]"
 }
+
+# Count slew and capacitance limits broken
+# The views carry no limits on the tile's pins, so the top's nets into a tile are checked only here, against
+# the limits of the cells inside it.
+puts "DRV $view $corner slew [sta::max_slew_violation_count]"
+puts "DRV $view $corner capacitance [sta::max_capacitance_violation_count]"
+if {$view eq "flat"} {
+  report_check_types -max_slew -max_capacitance -digits 1
+}
