@@ -49,9 +49,12 @@ counted into every arc. The model states the tile's clock tree delay (``min_cloc
 ``max_clock_tree_path``): 163 to 206 ps at SS and 106 to 131 ps at FF for the routed tile of run 013.
 
 The models carry no on-chip variation inside the tile, because the model writer ignores timing derates. The
-top's 5% derate then applies to a model's delay arcs as a whole but not to its setup and hold arcs, so a path
-that crosses the tile's edge is judged more kindly on the model than in flat timing, by up to 60 ps on setup
-into the tiles and 26 ps on hold in run 021 (record 021). Time the top flat (both netlists and parasitics) where that margin matters.
+top's 5% derate then applies to a model's delay arcs as a whole but not to its setup and hold arcs. The setup
+and hold arcs are single values written at zero input slew, and the model carries no slew limit on its pins.
+A path that crosses the tile's edge is therefore judged more kindly on the model than in flat timing, by up to
+53 ps on setup into the tiles and 26 ps on hold in run 023 (record 023), most of it where the top drives a tile
+pin over a long wire. Drive the tile's inputs with sharp edges, and time the top flat (both netlists and
+parasitics) where that margin matters.
 
 
 Clock
@@ -60,7 +63,7 @@ Clock
 ``clk`` must enter at the southwest corner of the block, where its pin is. Every flop and macro is specified at
 no more than 600 ps of insertion delay from that pin and within 100 ps of each other, so that the block lines up
 with its neighbours in the display pipeline. ``pclk`` enters on the west edge with the APB ports and is asynchronous to ``clk``.
-The register files are clocked ahead of the registers on purpose, to cover their 50 ps of hold. Record 021 gives
+The register files are clocked ahead of the registers on purpose, to cover their 50 ps of hold. Record 023 gives
 the measured insertion and spread, and the README says which of these figures are met.
 
 The port budgets of the constraints count from the registers' mean clock arrival at each corner (450 ps of input

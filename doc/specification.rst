@@ -477,8 +477,11 @@ SS, so the flow takes those delay buffers off again while the latest ungated reg
 gated one. The register files are taken off the clock before the tree is built. Each is then hung on a buffer
 of the ungated tree through a launch buffer beside that buffer, which drives the long wire, and a clock buffer
 beside the macro's clock pins, and is placed 30 ps ahead of the registers' mean arrival at FF. Because that
-lead grows at SS, the routed ECO swaps both clock buffers of a register file that still comes more than 85 ps
+lead grows at SS, the routed ECO swaps both clock buffers of a register file that still comes more than 80 ps
 ahead of the latest tile flop at SS to their RVT twins, which moves it about 20 ps later there and 7 ps at FF.
+It then swaps the leaf buffer of every register that comes that far ahead to its RVT twin, which adds about
+8.5 ps at SS and 3.5 ps at FF. Either swap is made only where the registers or macro inputs behind it keep 5 ps
+of hold at FF.
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The tile gets 1%
 and the top 2%. The top's analysis is fed at the SoC's bumps on a 50 um grid, as points along the M9 straps under
