@@ -193,6 +193,12 @@ tile's clock pin to the top's netlist and to both SPEFs (the old wire now ending
 The clock pin buffers mend the hold miss inside tile 3 and keep the spread within 100 ps. The views' differences
 on setup into the tiles grow, because the slow data edges into the tiles remain, and need the slew limit as well.
 
+The same buffers were then tried as a step of the top's clock tree stage (``top_post_cts.tcl``, in a scratch
+copy of the sources) on run 022's placement, at 8 threads. The stage converged and the placement was legal.
+On the views at SS, the tiles' clock pins moved from 329.4 to 357.5 ps to 325.4 to 369.1 ps, and the repair
+ended at +2.3 ps of setup and +6.9 ps of hold, against +4.7 and +6.9 ps without the buffers. The step is not in
+the flow yet, because only a whole rebuild of the top can judge it with the views' slew limit beside it.
+
 Left open: the flat hold and slew misses and the views' accuracy. They need the top to drive the tiles' pins
 with sharp edges (a clock buffer beside each tile's clock pin, and a slew limit on the views' inputs that the
 top's repair meets), and views written at that slew. Each moves the tile's views or the top's tree, so it takes

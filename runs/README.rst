@@ -260,6 +260,36 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), deck: stock rules only
      - 42,877
      - 7,691
+   * - `022 <022_clean_make_signoff.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run (PASS)
+     - +75.5
+     - 0
+     - +11.3
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 26,625
+     - 3,638
+   * - `022 <022_clean_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run (PASS; the clock tree and flat timing own checks fail)
+     - +30.9
+     - 0
+     - +1.4
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 42,877
+     - 7,691
+   * - `023 <023_top_eco_leaf_buffers.rst>`_
+     - top
+     - ECO with slower early leaf buffers on the routed database of runs 020 to 022, GDS, whole sign-off run (PASS; clock spread met)
+     - +30.9
+     - 0
+     - +1.5
+     - not recorded
+     - 0 (router), deck: stock rules only
+     - 42,888
+     - 7,692
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
 the first routed tile and run 011 the first routed top. Run 015 was built in a second checkout
