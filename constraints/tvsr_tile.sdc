@@ -30,29 +30,35 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Port drivers and loads
-# The tile's timing views are written without drivers, because write_timing_model would count the
-# clock port's driver into every arc.
+# Port slews and loads
+# The top delivers the clock within 10 to 50 ps and every data input within 10 to 150 ps of slew, the
+# boundary budgets of the specification's timing split, and the tile is timed across both ranges. The
+# top's views carry the upper ends as limits on the tile's pins.
+set_input_transition -max 50 [get_ports clk]
+set_input_transition -min 10 [get_ports clk]
+set_input_transition -max 150 [all_inputs -no_clocks]
+set_input_transition -min 10 [all_inputs -no_clocks]
 if {![info exists ::env(TIMING_MODEL_VIEW)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
 }
-set_load 5 [all_outputs]
 
 # Port budgets
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-
 # Every port has a register right behind it, so a port path gets 400 ps inside the tile
 # (uncertainty included) and leaves 600 ps to the top for its wires to the macro field. In shift
-# mode each side gets a quarter of the 10 ns period.
+# mode each side gets a quarter of the 10 ns period. The views measure their arcs from zero port
+# delays, so they skip the budgets.
 if {$mode eq "shift"} {
   set budget 2500
 } else {
   set budget 600
 }
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+if {![info exists ::env(TIMING_MODEL_VIEW)]} {
+  source /opt/signoff/sdc.tcl
+  set outside [at_mean_arrival clk]
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set_input_delay {*}$outside -max $budget $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max $budget $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}

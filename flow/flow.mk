@@ -117,15 +117,16 @@ TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_STAGE := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),final,place)
 
 $(TILE_WORK)/stamps/views: flow-stamps-force $(TILE_WORK)/stamps/$(TILE_VIEW_STAGE)
-	$(call stamp,$@,$(TILE_WORK)/stamps/$(TILE_VIEW_STAGE) $(SCRIPTS)/tile_views.tcl,$(TILE_VIEW_SOURCE))
+	$(call stamp,$@,$(TILE_WORK)/stamps/$(TILE_VIEW_STAGE) $(SCRIPTS)/tile_views.tcl $(SCRIPTS)/tile_liberty.py,$(TILE_VIEW_SOURCE))
 
+# Measure each corner's boundary arcs and write its Liberty view from them
 $(TILE_WORK)/done/views: $(TILE_WORK)/stamps/views $(TILE_WORK)/done/$(TILE_VIEW_STAGE)
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
-		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
-		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
-		VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+	for corner in slow fast typical; do \
+		$(call orfs,tile,$(TILE_WORK)) run RUN_SCRIPT=$(SCRIPTS)/tile_views.tcl \
+			VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=$$corner CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+		$(PYTHON_EXE) $(SCRIPTS)/tile_liberty.py $(TILE_WORK)/views/tvsr_tile_$${corner}_stock.lib \
+			$(TILE_WORK)/views/tvsr_tile_$${corner}_arcs.txt $(TILE_WORK)/views/tvsr_tile_$$corner.lib || exit 1; \
+	done
 	@touch $@
 
 # Timing triage at one corner of one stage (3_place, 4_cts, 5_1_grt or 6_final)

@@ -25,16 +25,31 @@ proc extract_corners {spef} {
   }
 }
 
-# Drivers whose output slope passes a limit, each with its slope, its master and its faster twin
+# Drivers whose output slope passes a limit, or whose tile pins' slope passes the tile's, each with its
+# slope, its master and its faster twin
 # The twin is empty where no faster flavor exists.
-proc faster_twins {limit} {
-  set twins {}
+proc faster_twins {limit tile_limit} {
+  set slow_drivers {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     set slope [get_property $pin slew_max]
-    if {![string is double -strict $slope] || $slope <= $limit} {
+    if {[string is double -strict $slope] && $slope > $limit} {
+      dict set slow_drivers [get_full_name $pin] $slope
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tvsr_tile"] -filter "direction == input"] {
+    set slope [get_property $pin slew_max]
+    if {![string is double -strict $slope] || $slope <= $tile_limit || [get_property $pin lib_pin_name] eq "clk"} {
       continue
     }
-    set cell [get_cells -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {![dict exists $slow_drivers [get_full_name $driver]]} {
+        dict set slow_drivers [get_full_name $driver] $slope
+      }
+    }
+  }
+  set twins {}
+  dict for {name slope} $slow_drivers {
+    set cell [get_cells -of_objects [get_pins $name]]
     set master [get_property $cell ref_name]
     if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
       set twin ""

@@ -15,7 +15,8 @@ report_worst_slack -min
 # layout, so the swap keeps every wire. A swapped cell's nets lose their parasitics in this session (setup
 # read -2.9 ns), so the wires are extracted again after each round of swaps.
 set slope_limit $::env(ECO_SLOPE_LIMIT)
-set faster [faster_twins $slope_limit]
+set tile_slope_limit $::env(ECO_TILE_SLOPE_LIMIT)
+set faster [faster_twins $slope_limit $tile_slope_limit]
 set sped 0
 dict for {name swap} $faster {
   lassign $swap slope master twin

@@ -8,7 +8,8 @@ set eco_database 5_route.odb
 source [file join [file dirname [info script]] eco_common.tcl]
 extract_corners $results/5_6_eco_slopes.spef
 set slope_limit $::env(ECO_SLOPE_LIMIT)
-set faster [faster_twins $slope_limit]
+set tile_slope_limit $::env(ECO_TILE_SLOPE_LIMIT)
+set faster [faster_twins $slope_limit $tile_slope_limit]
 set channel [open $results/5_6_eco_slope_swaps.tcl w]
 dict for {name swap} $faster {
   lassign $swap slope master twin
@@ -20,4 +21,4 @@ dict for {name swap} $faster {
   puts "eco: $name ($master) drives a $slope ps slope, to become $twin"
 }
 close $channel
-puts "eco: [dict size $faster] drivers over $slope_limit ps of slope on the repaired database"
+puts "eco: [dict size $faster] drivers over $slope_limit ps of slope, or over $tile_slope_limit ps at a tile pin, on the repaired database"

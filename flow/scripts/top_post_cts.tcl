@@ -275,6 +275,48 @@ dict for {name clocks} $::register_file_clocks {
   puts [format "cts: %s clocked at %.1f ps at the fast corner" $name [fast_arrival [get_pins $name/rclk]]]
 }
 
+# Give each tile a clock buffer beside its clock pin
+# The tree's leaves reached the tiles' clock pins over up to 125 um of wire, with 150 to 190 ps of slew
+# against the 50 ps that the tile is timed at. The tile's ungated tree then started late against its gated
+# trees and missed hold inside tile 3 in flat timing (record 023).
+set tile_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tvsr_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set leaf_net [$pin getNet]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$inst getBBox]
+  set buffer_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $offset - [$tile_buffer getWidth] : [$box xMax] + $offset}]
+  set buffer [odb::dbInst_create $block $tile_buffer "tile_clkbuf_$index"]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set tile_net [odb::dbNet_create $block "tile_clk_$index"]
+  $tile_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $tile_net
+  $pin connect $tile_net
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: $index tiles clocked through a buffer beside their clock pin"
+
+# Report each tile's clock pin
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tvsr_tile"} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "cts: %s clock pin at %.1f ps at the fast corner, %.1f ps of slew at the slow corner" \
+      [$inst getName] [fast_arrival $pin] [get_property $pin slew_max]]
+  }
+}
+
 # Port budgets on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

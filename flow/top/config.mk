@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+# Repair aims 10% inside every slew limit, since routed wires came out a few ps slower than the estimate
+# (run 016), and the tiles' data pins allow 150 ps, half the library's limit.
+export SLEW_MARGIN = 10
 
 # Clock tree
 # The tree builder balances each tile's clock pin by the insertion delay that its view states.
@@ -64,7 +67,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
 # reads the extracted wires of each corner, as sign-off does, and aims at 3 ps. It swaps data cells to RVT
 # where setup keeps 40 ps, and buffers and routes again only what that leaves below zero.
 export ECO_HOLD_MARGIN = 3
-# Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin.
+# Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin. The tile's views allow
+# 150 ps at its data pins, and their drivers get the twin above 140 ps.
 export ECO_SLOPE_LIMIT = 300
+export ECO_TILE_SLOPE_LIMIT = 140
 export ECO_SETUP_ROOM = 40
 export ECO_BUFFER_PERCENT = 5
