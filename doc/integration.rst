@@ -42,20 +42,27 @@ The constraints are those that the flow wrote out, with every port budget resolv
 ``constraints/`` compute the budgets from the registers' mean clock arrival with a procedure of the sign-off
 tool, which you may not have.
 
-Each tile timing model is written in a session that loads its corner alone, from the routed tile with its
-extracted wires read back, and from constraints without a driving cell on the ports. With several corners
-loaded, the fast model would take the slow clock-to-output, and a driving cell on the clock port would be
-counted into every arc. The model states the tile's clock tree delay (``min_clock_tree_path`` and
-``max_clock_tree_path``): 163 to 206 ps at SS and 106 to 131 ps at FF for the routed tile of run 013.
+Each tile timing model is measured on the routed tile in a session that loads its corner alone, with the
+tile's extracted wires read back (``flow/scripts/tile_views.tcl``). The script times the tile from zero port
+delays and no clock uncertainty, and reads:
 
-The models carry no on-chip variation inside the tile, because the model writer ignores timing derates. The
-top's 5% derate then applies to a model's delay arcs as a whole but not to its setup and hold arcs. The setup
-and hold arcs are single values written at zero input slew, and the model carries no slew limit on its pins.
-A path that crosses the tile's edge is therefore judged more kindly on the model than in flat timing, by up to
-53 ps on setup into the tiles and 26 ps on hold in run 023 (record 023), most of it where the top drives a tile
-pin over a long wire. Drive the tile's inputs with sharp edges, and time the top flat (both netlists and
-parasitics) where that margin matters.
+- setup and hold of each data input, with the 5% derates in place, at 10, 50, 150 and 300 ps of data slew and
+  10, 25, 50 and 100 ps of clock slew;
+- the latest and the earliest clock-to-output of each output, without derates, at the same clock slews and at
+  seven loads from 1.44 to 92.16 fF, with the output slew at each point.
 
+``flow/scripts/tile_liberty.py`` then writes these tables into the pins, area and clock tree delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``) that ``write_timing_model`` gives, in place of that
+writer's own arcs, which were single values at zero slew without derates, and one clock-to-output arc. Your
+timer applies its own derate to a clock-to-output arc as a whole, which is what flat timing does cell by cell,
+and no derate to a check arc, which already holds the tile's. The early and the late clock-to-output arc carry
+the SDF conditions ``early`` and ``late``, because OpenSTA keeps only one of two arcs that agree in pins and
+type. Each data pin carries a ``max_transition`` of 150 ps and ``clk`` one of 50 ps, the budgets of the
+specification's timing split, and the tile is signed off across those slews. Drive the pins within them.
+
+On run 023's layouts the top timed on these views agreed with flat timing (both netlists and parasitics)
+within 8.3 ps on every path into and out of the tiles at SS and FF, where the earlier views differed by up to
+52.5 ps (record 024).
 
 Clock
 -----

@@ -490,6 +490,50 @@ about 5.4 mW at 1 GHz through its clock pins, so the flow derives a copy of the 
 2.0 mW is then each macro's whole power.
 
 
+Timing split
+------------
+
+A path between a top register and a tile register crosses one tile pin, and every tile port has a register
+right behind it. The tile's constraints give such a path 400 ps inside the tile, clock uncertainty included,
+and leave 600 ps to the top for its wires to and from the macro field. The edges at the pins are budgeted as
+well, because the tile's checks and its clock tree move with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at a tile pin
+     - Value
+     - Tile timed at
+     - Held at the top by
+   * - port path inside the tile
+     - 400 ps
+     - input and output delays of 600 ps
+     - the views' check and clock-to-output arcs
+   * - clock slew at ``clk``
+     - 10 to 50 ps
+     - ``set_input_transition`` on ``clk``
+     - a BUFx12f beside each tile's clock pin, and the views' ``max_transition`` of 50 ps
+   * - data slew at every input
+     - 10 to 150 ps
+     - ``set_input_transition`` on every data input
+     - repair against the views' ``max_transition`` of 150 ps
+
+The clock budget follows from the tile's tree. Its root is a clock gate at the pin, and a slower edge there
+delays the whole tree and the ungated branch against the gated ones. In run 023 the top's leaves reached the tile
+pins with 150 to 190 ps of slew, and a scan hop inside tile 3 lost 15 ps of hold against the tile timed alone.
+The pin's load is 12 fF, which a BUFx12f a few micrometres away drives with a sharp edge. Sign-off of the top
+checks the 50 ps against the views' limit.
+
+The data budget is half the library's slew limit of 320 ps. Measured on run 023's routed tile (record 024), a
+tile input's setup grows by about 0.26 ps per ps of slew at SS, from 32 ps at 10 ps of slew to 68 ps at 150 ps
+on ``ctl_advance``, which the 400 ps inside the tile absorbs. At 300 ps it would cost another 20 ps. The
+top's repair aims 10% inside the limit, and the routed ECO speeds up any driver whose tile pin still sees more
+than 140 ps.
+
+The views (``tvsr_tile_slow.lib``, ``_typical``, ``_fast``) state these budgets and are measured on the routed
+tile across them, so the top on the views agrees with flat timing. Integration notes describe how.
+
+
 Throughput
 ----------
 

@@ -17,6 +17,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - TNS (ps)
      - Hold (ps)
      - Placement congestion
+     - Global route overflow
      - DRC
      - Cells
      - Cell area (um2)
@@ -28,6 +29,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - +9.9
      - not recorded
      - not run
+     - not run
      - 27,319 (synthesis)
      - 3,368 (synthesis)
    * - `002 <001_tile_first_synthesis.rst>`_
@@ -37,6 +39,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - -195.7
      - +9.9
      - not recorded
+     - not run
      - not run
      - 27,274
      - 3,814
@@ -48,6 +51,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - +28.4
      - 1.025
      - not run
+     - not run
      - 41,748
      - 6,949
    * - `004 <004_tile_clock_tree.rst>`_
@@ -58,6 +62,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - +2.8
      - 0.796
      - not run
+     - not run
      - 23,746
      - 3,336
    * - `004 <004_tile_clock_tree.rst>`_
@@ -66,6 +71,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - -12.4
      - -12.4
      - +3.9
+     - not run
      - not run
      - not run
      - 25,327
@@ -78,6 +84,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - +28.9 (ideal clocks)
      - 1.026
      - not run
+     - not run
      - 41,226
      - 6,929
    * - `007 <007_tile_first_signoff.rst>`_
@@ -87,6 +94,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +10.0
      - routed
+     - not recorded
      - 0 (router), deck: stock rules only
      - 23,251
      - 3,627
@@ -97,6 +105,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not recorded
      - not recorded
      - routed
+     - 0
      - 0 (router)
      - not recorded
      - not recorded
@@ -107,6 +116,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +10.9
      - routed
+     - not recorded
      - 0 (router), deck: stock rules only
      - 26,561
      - 3,633
@@ -118,6 +128,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - +28.6 (ideal clocks)
      - not recorded
      - not run
+     - not run
      - 32,568
      - 6,557
    * - `010 <010_top_clock_tree.rst>`_
@@ -126,6 +137,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - -152.3 (scan output)
      - -9,534
      - +8.5 (flow, both corners)
+     - not run
      - not run
      - not run
      - 42,815 before repair
@@ -137,6 +149,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - -12.4
      - -12.7 (FF)
      - 0 overflow
+     - 0
      - 0 (router), deck: stock rules only
      - 44,572
      - 7,806
@@ -148,6 +161,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 15,218 endpoints under the margin
      - not recorded
      - not run
+     - not run
      - not recorded
      - not recorded
    * - `013 <013_tile_resized.rst>`_
@@ -157,6 +171,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +11.3
      - not recorded
+     - 0
      - 0 (router), deck: stock rules only
      - 26,625
      - 3,638
@@ -167,6 +182,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +0.5
      - not recorded
+     - 0
      - 0 (router), deck: stock rules only
      - 44,275
      - 7,792
@@ -176,6 +192,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - +5.4
      - 0
      - +2.1
+     - not recorded
      - not recorded
      - 0 (router); deck: 28,113 V1.M2.EN.2 and 1,563 other markers
      - 44,627
@@ -187,6 +204,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +0.5
      - not recorded
+     - not recorded (run 015's route)
      - 0 (router), deck: stock rules only
      - 44,627
      - 7,816
@@ -197,6 +215,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +11.3
      - not recorded
+     - not recorded
      - 0 (router), deck: stock rules only
      - 26,625
      - 3,638
@@ -206,6 +225,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - -12.3
      - -18.1
      - +0.1
+     - not recorded
      - not recorded
      - 0 (router), deck: stock rules only
      - 48,836
@@ -218,6 +238,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - -48.5 to +9.6
      - not run
      - not run
+     - not run
      - not recorded
      - not recorded
    * - `019 <019_top_clock_balance.rst>`_
@@ -227,6 +248,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +6.9 (clock tree), -5.3 (global route of C, FF)
      - not recorded
+     - 0 (global route of C)
      - not run
      - 42,130 (global route of C)
      - 7,637 (global route of C)
@@ -237,6 +259,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +11.3
      - not recorded
+     - 0 (the stage checksums equal run 022's)
      - 0 (router), deck: stock rules only
      - 26,625
      - 3,638
@@ -247,6 +270,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - -1.8
      - not recorded
+     - 0 (the stage checksums equal run 022's)
      - 0 (router), deck: stock rules only
      - 42,862
      - 7,690
@@ -257,6 +281,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +1.4
      - not recorded
+     - 0 (run 020's route)
      - 0 (router), deck: stock rules only
      - 42,877
      - 7,691
@@ -267,6 +292,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +11.3
      - not recorded
+     - 0
      - 0 (router), deck: stock rules only
      - 26,625
      - 3,638
@@ -277,6 +303,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +1.4
      - not recorded
+     - 0
      - 0 (router), deck: stock rules only
      - 42,877
      - 7,691
@@ -287,11 +314,24 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0
      - +1.5
      - not recorded
+     - 0 (run 020's route)
      - 0 (router), deck: stock rules only
      - 42,888
      - 7,692
+   * - `024 <024_tile_views_measured.rst>`_
+     - top
+     - flat timing on run 023's layouts with views measured on the routed tile (no layout change)
+     - +14.8 (flat, SS)
+     - 0
+     - -1.5 (flat, FF, inside tile 3)
+     - not run
+     - not run
+     - not run
+     - 42,888 (run 023)
+     - 7,692 (run 023)
 
-Placement congestion is the placer's final weighted routing congestion (``GPL-1005``). Run 007 is
+Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
+overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is
 the first routed tile and run 011 the first routed top. Run 015 was built in a second checkout
 of the same commits, beside the main build folder, and run 016 repaired its database in the main one. For routed runs the DRC column gives the
 router's checker and the kit deck, which found markers only in rules that stock blocks also break, except in
