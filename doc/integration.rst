@@ -57,7 +57,7 @@ writer's own arcs, which were single values at zero slew without derates, and on
 timer applies its own derate to a clock-to-output arc as a whole, which is what flat timing does cell by cell,
 and no derate to a check arc, which already holds the tile's. The early and the late clock-to-output arc carry
 the SDF conditions ``early`` and ``late``, because OpenSTA keeps only one of two arcs that agree in pins and
-type. Each data pin carries a ``max_transition`` of 150 ps and ``clk`` one of 50 ps, the budgets of the
+type. Each data pin carries a ``max_transition`` of 150 ps and ``clk`` one of 60 ps, the budgets of the
 specification's timing split, and the tile is signed off across those slews. Drive the pins within them.
 
 On run 023's layouts the top timed on these views agreed with flat timing (both netlists and parasitics)

@@ -510,19 +510,24 @@ well, because the tile's checks and its clock tree move with them.
      - input and output delays of 600 ps
      - the views' check and clock-to-output arcs
    * - clock slew at ``clk``
-     - 10 to 50 ps
-     - ``set_input_transition`` on ``clk``
-     - a BUFx12f beside each tile's clock pin, and the views' ``max_transition`` of 50 ps
+     - 60 ps
+     - a BUFx4 on the pin's own load, 57 ps at SS
+     - a BUFx12f beside each tile's clock pin, and the views' ``max_transition`` of 60 ps
    * - data slew at every input
-     - 10 to 150 ps
-     - ``set_input_transition`` on every data input
+     - 150 ps
+     - a BUFx4 with up to 36 fF of wire, 148 ps at SS
      - repair against the views' ``max_transition`` of 150 ps
+
+Sign-off wants a driving cell on every input, no stronger than a BUFx4, so the tile's constraints make each edge
+from a BUFx4 and a lumped load. The earliest edges come from the bare BUFx4, and the latest from the BUFx4 with
+the load. The driver's own delay at 36 fF, about 75 ps at SS, counts against the tile's 400 ps, so the tile closes its
+input paths that much inside its share.
 
 The clock budget follows from the tile's tree. Its root is a clock gate at the pin, and a slower edge there
 delays the whole tree and the ungated branch against the gated ones. In run 023 the top's leaves reached the tile
 pins with 150 to 190 ps of slew, and a scan hop inside tile 3 lost 15 ps of hold against the tile timed alone.
 The pin's load is 12 fF, which a BUFx12f a few micrometres away drives with a sharp edge. Sign-off of the top
-checks the 50 ps against the views' limit.
+checks the 60 ps against the views' limit.
 
 The data budget is half the library's slew limit of 320 ps. Measured on run 023's routed tile (record 024), a
 tile input's setup grows by about 0.26 ps per ps of slew at SS, from 32 ps at 10 ps of slew to 68 ps at 150 ps

@@ -27,7 +27,8 @@ proc extract_corners {spef} {
 
 # Drivers whose output slope passes a limit, or whose tile pins' slope passes the tile's, each with its
 # slope, its master and its faster twin
-# The twin is empty where no faster flavor exists.
+# The twin is empty where no faster flavor exists. Tie cells hold the tiles' unused inputs, which have no
+# limit in the views.
 proc faster_twins {limit tile_limit} {
   set slow_drivers {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
@@ -42,6 +43,9 @@ proc faster_twins {limit tile_limit} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
       if {![dict exists $slow_drivers [get_full_name $driver]]} {
         dict set slow_drivers [get_full_name $driver] $slope
       }

@@ -277,7 +277,7 @@ dict for {name clocks} $::register_file_clocks {
 
 # Give each tile a clock buffer beside its clock pin
 # The tree's leaves reached the tiles' clock pins over up to 125 um of wire, with 150 to 190 ps of slew
-# against the 50 ps that the tile is timed at. The tile's ungated tree then started late against its gated
+# against the 60 ps that the tile is timed at. The tile's ungated tree then started late against its gated
 # trees and missed hold inside tile 3 in flat timing (record 023).
 set tile_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set index 0
