@@ -27,9 +27,24 @@ set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
 puts "scan: [llength $flops] flops in $chain_count chains of up to $length"
 
 # Link each chain from its input port through the flops to its output port
+set core [$block getCoreArea]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # Give the input port a buffer beside its pin
+  # The flow buffers ports before the chains exist, so the scan input would otherwise drive the wire to its
+  # first flop straight from the pin (run 025).
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$input getNet]
+  set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$buffer findITerm Y] connect $previous
+  set pin [$input getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   foreach member $members {
     set inst [lindex $member 2]
     [$inst findITerm SI] connect $previous
