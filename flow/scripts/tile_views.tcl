@@ -155,9 +155,11 @@ foreach port $output_ports {
 }
 close $arcs
 
-# Stock model at the budgets, for pins, capacitances, area and insertion delay
-# The measured arcs replace its check and clock-to-output arcs (flow/scripts/tile_liberty.py).
-set_input_transition $clock_budget $clock_port
+# Stock model for pins, capacitances, area and insertion delay
+# The measured arcs replace its check and clock-to-output arcs (flow/scripts/tile_liberty.py). The top's
+# tree builder balances the tiles by the insertion delay, so that is stated at the 21 to 23 ps of slew that
+# the top's buffer beside each clock pin gives at SS (run 025), not at the 60 ps budget.
+set_input_transition 22 $clock_port
 set_input_transition $data_budget $data_ports
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tvsr_tile_$corner -cell_name tvsr_tile $views/tvsr_tile_${corner}_stock.lib
