@@ -474,7 +474,9 @@ The flow builds the tree in three parts. The tree builder clocks the tiles and t
 which allows for each tile's insertion delay as its view states it, and the ungated registers from another. It
 then delays the ungated tree by its own estimate to meet the tiles' flops, which came out about 100 ps late at
 SS, so the flow takes those delay buffers off again while the latest ungated register is later than the latest
-gated one. The register files are taken off the clock before the tree is built. Each is then hung on a buffer
+gated one. The tile views state the tile's insertion delay at 22 ps of clock slew, and the flow then gives each
+tile's clock pin a BUFx12f beside it, on the net that the tree builder brought there, which delivers that slew
+(20.6 to 23.1 ps at SS in run 025). The register files are taken off the clock before the tree is built. Each is then hung on a buffer
 of the ungated tree through a launch buffer beside that buffer, which drives the long wire, and a clock buffer
 beside the macro's clock pins, and is placed 30 ps ahead of the registers' mean arrival at FF. Because that
 lead grows at SS, the routed ECO swaps both clock buffers of a register file that still comes more than 80 ps

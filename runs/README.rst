@@ -329,6 +329,50 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not run
      - 42,888 (run 023)
      - 7,692 (run 023)
+   * - `025 <025_boundary_budgets_first_build.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run (FAIL: scan input port buffer, hold -7.1 ps at SS, record)
+     - +11.4
+     - 0
+     - -7.1 (SS)
+     - not recorded
+     - 0
+     - 0 (router), deck: stock rules only
+     - not recorded
+     - not recorded
+   * - `025 <025_boundary_budgets_first_build.rst>`_
+     - top
+     - detailed routing, stopped before the ECO
+     - -77.3 (flow's estimate after global routing, scan input hop)
+     - not recorded
+     - +10.0 (flow, after global routing)
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - `026 <026_clean_make_signoff.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run (PASS with the record renewed from this run)
+     - +13.3
+     - 0
+     - +10.4
+     - not recorded
+     - 0
+     - 0 (router), deck: stock rules only
+     - 26,631
+     - 3,636
+   * - `026 <026_clean_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run (FAIL: hold -1.8 ps, clock slew at TT, one M3 spacing error, levels)
+     - +41.2
+     - 0
+     - -1.8
+     - not recorded
+     - 0
+     - 0 (router), 1 in sign-off's routing check; deck: stock rules only
+     - 42,318
+     - 7,658
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

@@ -6,19 +6,18 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-The design is not signed off. Both levels give SIGNOFF PASS, and every own check but one passes. Run 023
-reran the top's ECO, which now also clocks the register tree's earliest leaves later, and everything after it on
-the routed database of runs 020 and 022, and met the clock spread (95.9 ps at SS against 100 ps). Flat timing
-across both levels still fails: it finds 1.5 ps of hold missing at FF inside tile 3 and 38 slew limits broken
-behind tile pins at SS, and the top timed on the tile's views differs from it by up to 52.5 ps.
-`make signoff` from a clean checkout of commit 40c14ff (run 022) gave SIGNOFF PASS at both levels, with every
-stage's database equal to runs 020 and 021, and failed on the clock tree and flat timing checks, which that
-commit listed as pending. Run 023 reran only the ECO and what follows it, so a clean `make signoff` of the
-current commit has not been run.
+The design is not signed off. Run 026 is `make signoff` from a fresh clone of commit e51c08f, the first build
+with the boundary budgets of the specification's timing split: a BUFx12f beside each tile's clock pin, tile
+views measured on the routed tile with slew limits on their pins, and the top repaired against those limits. The
+tile gives SIGNOFF PASS with its figures recorded from that run. The top fails two items by small margins, a
+hold miss of 1.8 ps at FF on one scan input path and 64.3 ps of clock slew at TT on two APB register clock pins
+against 60 ps, and its record check, whose figures come from run 021. Record 026 gives the own checks' results.
+On run 023's layout the new views agree with flat timing within 8.3 ps on every boundary path, where the old
+ones differed by up to 52.5 ps (record 024).
 
-![Top level after routing and the ECO, run 023](runs/tvsr_top_layout.png)
+![Top level after routing and the ECO, run 026](runs/tvsr_top_layout.png)
 
-The picture shows the routed top of run 023: the eight tiles in two columns, the estimate-buffer macros along
+The picture shows the routed top of run 026: the eight tiles in two columns, the estimate-buffer macros along
 the field's edges, the input buffer and feeder at the south, and the network's delay lines running up the
 middle to the tiles that they feed.
 
@@ -29,21 +28,23 @@ paths through the macros as estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +75.5 ps; top +30.9 ps (sign-off, on the tile's views with their wires) | 022, 023 |
-| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +11.3 ps; top +1.5 ps; flat timing -1.5 ps inside tile 3 (open) | 022, 023, own-flat-timing |
-| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 023 |
-| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 33.3 ps against 50 ps | 023 |
-| Insertion delay from the corner, skew | 600 ps, 100 ps | 547.8 ps; spread 95.9 ps at SS, 73.0 ps at FF | 023, own-clock-tree |
-| SLVT share of cells | 28% | tile 23.9%, top 18.4%, whole design 23.0% | 023, own-threshold |
-| Tile utilization | 58% final | 57.5% after routing | 023, own-floorplan |
-| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um) | 023, own-floorplan |
-| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.17%; top 1.68% | 022, 023 |
-| Top on tile models against flat timing | 10 ps | setup out of the tiles within 5.4 ps; setup into the tiles 13.2 to 52.5 ps and hold 13.7 to 25.6 ps apart; flat timing breaks 38 slew limits at SS inside the tiles (open) | 023, own-flat-timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.3 ps; top +41.2 ps (sign-off, on the tile's measured views) | 026 |
+| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +10.4 ps; top -1.8 ps on one scan input path (open) | 026 |
+| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 026 |
+| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 30.3 ps against 50 ps | 026 |
+| Insertion delay from the corner, skew | 600 ps, 100 ps | OWN_CLOCK_TREE | 026, own-clock-tree |
+| Clock slew at clock pins | sign-off's 60 ps | 64.3 ps at TT on two APB register pins (open); tile clock pins within the views' 60 ps | 026 |
+| SLVT share of cells | 28% | OWN_THRESHOLD | 026, own-threshold |
+| Tile utilization | 58% final | 57.8% after routing | 026 |
+| Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check passes) | 026 |
+| Channels between tiles | 12 um | OWN_FLOORPLAN | 026, own-floorplan |
+| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.19%; top 1.72% | 026 |
+| Top on tile models against flat timing | 10 ps | OWN_FLAT | 024, 026, own-flat-timing |
 | 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | bench |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; lines 99.2%, branches 99.5%; mutant checks pass | 023 |
-| Gate simulation | every run on both netlists | top 24 of 24 items, tile 12 of 12 | 023 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the top's 151,477 markers lie in rules that stock blocks also break | 023 |
-| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 023, own-scan-tile, own-scan-top |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; top lines 99.2%, branches 99.5%; tile 100% and 100%; mutant checks pass | 026 |
+| Gate simulation | every run on both netlists | top 24 of 24 items | 026 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass the deck (the top's 150,241 markers lie in rules that stock blocks also break); sign-off's routing check finds one M3 corner spacing error at the top after the ECO's reroute (open) | 026 |
+| Scan shift | every chain of the final netlists | OWN_SCAN | 026, own-scan-tile, own-scan-top |
 | Four-state reset | no control output unknown | passes, in CI | own-reset |
 
 ## Size
@@ -65,22 +66,18 @@ report, a review or a failing test.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Flat timing across both levels (run 023) misses hold by 1.5 ps at FF on a scan hop inside tile 3, which the
-  tile timed alone meets at +13.8 ps, and breaks 38 slew limits at SS (14 at FF) on tile cells behind the
-  tile's pins, the worst 466.7 ps against 320 ps. Sign-off of the top reads the tile's views, which carry no
-  slew limit on their pins, so neither miss is in its verdict. The top's clock reaches each tile's clock pin
-  with 150 to 190 ps of slew, where the tile alone sees 34 ps, and some tile inputs are driven over long wires
-  from small buffers (record 023).
-- The top on the tile's views differs from flat timing by up to 52.5 ps on setup into the tiles and 25.6 ps on
-  hold, against 10 ps. Setup out of the tiles agrees within 5.4 ps. The views' setup and hold arcs are single
-  values written at zero input slew without the tile's 5% derate, and one clock-to-output arc, from the latest
-  path, serves both setup and hold.
-- A probe on run 023's layout put a buffer beside each tile's clock pin: the hold miss inside tile 3 went away
-  and the spread stayed within 100 ps (97.9 ps at SS). The planned fix is that buffer in the top's clock tree
-  step, a slew limit on the views' input pins that the top's repair meets, and views written at that slew. It
-  changes the views and the tree, so it needs a whole rebuild of the top.
-- A clean `make signoff` of the current commit has not been run. Run 022 ran one of commit 40c14ff, and run 023
-  reran the newer ECO and every step after it on that routed database, whose stages repeat exactly at 8 threads.
+- Hold at FF misses by 1.8 ps on one path, from `scan_in[6]` to a scan input in tile 4's estimate buffer (run
+  026). The routed ECO read -7.1 ps there before its hold buffers and reroute, and does not time the database
+  again after that route. The planned fix is an ECO that repeats its hold step on the rerouted database.
+- Sign-off's clock check finds 64.3 ps of slew at TT on two APB register clock pins against 60 ps (run 026).
+  It has not been traced yet.
+- Sign-off's routing check finds one M3 corner spacing error at the top (`net4321` beside `u_network/_00123_`)
+  after the ECO's reroute, which the router itself reported clean.
+- The top's figures in `runs/signoff.csv` are still run 021's. Run 026's top passed the record check against
+  them, and they are to be recorded from the first top that passes. The tile's figures come from run 026.
+- A clean `make signoff` of one commit that passes everything has not been run. Run 026's make was restarted
+  once in the same folder after a stray kill, and its tile's level check failed only because the tile's record
+  predated that run (record 026).
 
 ## Using the repository
 
@@ -100,7 +97,8 @@ black box. A clean clone took 11 to 15 min.
 routed database, runs `signoff` at each level and the project's own checks (`make own-checks`), and writes the
 hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and the flow's written SDC of both levels, and the
 tile's Liberty view of each corner) into `build/handoff`. From a clean checkout it took 2 h 44 min at 8
-threads alone on the machine (run 020), and 3 h 59 min beside another run (run 022). `doc/integration.rst`
+threads alone on the machine (run 020), 3 h 59 min beside another run (run 022), and about 3 h 50 min for run
+026, part of it beside run 025. `doc/integration.rst`
 describes the hand-off views. `make help` lists the other targets.
 
 | Folder | Contents |
