@@ -52,5 +52,66 @@ below its margin.
 
 The clock slew is on a pclk leaf of the APB register bank at TT. It was not traced in this session.
 
+Own checks
+----------
+
+The own checks ran on this run's sign-off layouts. The reset bench, both scan shift simulations (2 tile chains,
+17 top chains, 38,652 flops, none unchained), the SLVT share (23.0% of the design), the floorplan figures
+(channels of 9.72 um, tile 1.541:1, top 1.200:1) and the clock tree passed::
+
+    FIGURE clock_insertion_slow_ps 534.4
+    FIGURE clock_spread_slow_ps 87.5
+    FIGURE clock_spread_fast_ps 56.5
+    FIGURE setup_into_tiles_slow_difference_ps 3.94
+    FIGURE setup_out_of_tiles_fast_difference_ps 3.92
+    FIGURE flat_slew_violations_slow 0
+    FIGURE flat_hold_slack_fast_ps -0.38
+    timing: worst min path -0.38 ps: gen_stage[3].u_tile/g_pixel[0].u_pixel/estimate[1]$_SDFF_PP0_/QN -> gen_stage[4].u_est_buf/write_even_q[13]$_DFF_P_/D
+
+The clock check and the flat timing check were run a second time by hand, beside ``make own-checks``, into a
+folder of their own, and those are the figures above. Flat timing fails only on hold, by 0.38 ps on a path out
+of tile 3 that the views give +0.58 ps, and by 1.37 ps on sign-off's scan input hop. Every boundary path agrees
+with the views within 3.9 ps, and no slew or capacitance limit is broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 023
+     - Run 026
+     - Limit
+   * - Top setup at SS (sign-off)
+     - +30.9 ps
+     - +41.2 ps
+     - 0
+   * - Top hold at FF (sign-off)
+     - +1.5 ps
+     - -1.8 ps
+     - 0
+   * - Insertion delay, spread at SS and FF (flat)
+     - 547.8, 95.9 and 73.0 ps
+     - 534.4, 87.5 and 56.5 ps
+     - 600 and 100 ps
+   * - Slew at tile clock pins
+     - 150 to 190 ps
+     - within the views' 60 ps (sign-off's electrical check)
+     - 60 ps
+   * - Slew limits broken in flat timing, SS and FF
+     - 38 and 14
+     - 0 and 0
+     - 0
+   * - Views against flat timing, worst boundary path
+     - 52.5 ps
+     - 3.9 ps
+     - 10 ps
+   * - Flat hold at FF
+     - -1.52 ps (inside tile 3)
+     - -0.38 ps (out of tile 3)
+     - 0
+   * - Tile setup and hold (sign-off)
+     - +75.5 and +11.3 ps
+     - +13.3 and +10.4 ps
+     - 0
+
 What was not run: a second ECO pass, and the record of the top's figures (``--record``), which waits for a top
 that passes.

@@ -32,19 +32,19 @@ paths through the macros as estimates.
 | Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +10.4 ps; top -1.8 ps on one scan input path (open) | 026 |
 | Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 026 |
 | Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 30.3 ps against 50 ps | 026 |
-| Insertion delay from the corner, skew | 600 ps, 100 ps | OWN_CLOCK_TREE | 026, own-clock-tree |
+| Insertion delay from the corner, skew | 600 ps, 100 ps | 534.4 ps; spread 87.5 ps at SS, 56.5 ps at FF (flat) | 026, own-clock-tree |
 | Clock slew at clock pins | sign-off's 60 ps | 64.3 ps at TT on two APB register pins (open); tile clock pins within the views' 60 ps | 026 |
-| SLVT share of cells | 28% | OWN_THRESHOLD | 026, own-threshold |
+| SLVT share of cells | 28% | tile 23.9%, top 18.7%, whole design 23.0% | 026, own-threshold |
 | Tile utilization | 58% final | 57.8% after routing | 026 |
 | Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check passes) | 026 |
-| Channels between tiles | 12 um | OWN_FLOORPLAN | 026, own-floorplan |
+| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um, 1.541:1) | 026, own-floorplan |
 | Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.19%; top 1.72% | 026 |
-| Top on tile models against flat timing | 10 ps | OWN_FLAT | 024, 026, own-flat-timing |
+| Top on tile models against flat timing | 10 ps | within 3.9 ps on every boundary path at SS and FF; no slew or capacitance limit broken in flat timing; flat hold -0.38 ps at FF on one path out of tile 3 (open) | 026, own-flat-timing |
 | 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | bench |
 | Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; top lines 99.2%, branches 99.5%; tile 100% and 100%; mutant checks pass | 026 |
 | Gate simulation | every run on both netlists | top 24 of 24 items | 026 |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass the deck (the top's 150,241 markers lie in rules that stock blocks also break); sign-off's routing check finds one M3 corner spacing error at the top after the ECO's reroute (open) | 026 |
-| Scan shift | every chain of the final netlists | OWN_SCAN | 026, own-scan-tile, own-scan-top |
+| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 026, own-scan-tile, own-scan-top |
 | Four-state reset | no control output unknown | passes, in CI | own-reset |
 
 ## Size
@@ -71,6 +71,9 @@ Every open item stands in `signoff/pending` with its figure.
   again after that route. The planned fix is an ECO that repeats its hold step on the rerouted database.
 - Sign-off's clock check finds 64.3 ps of slew at TT on two APB register clock pins against 60 ps (run 026).
   It has not been traced yet.
+- Flat timing misses hold by 0.38 ps at FF from tile 3's `estimate[1]` to tile 4's estimate buffer (the views
+  give +0.58 ps there), the same ECO margin as above. Every boundary path now agrees with the views within
+  3.9 ps, and flat timing breaks no slew or capacitance limit (run 026).
 - Sign-off's routing check finds one M3 corner spacing error at the top (`net4321` beside `u_network/_00123_`)
   after the ECO's reroute, which the router itself reported clean.
 - The top's figures in `runs/signoff.csv` are still run 021's. Run 026's top passed the record check against
