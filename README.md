@@ -100,7 +100,7 @@ black box. A clean clone took 11 to 15 min.
 routed database, runs `signoff` at each level and the project's own checks (`make own-checks`), and writes the
 hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and the flow's written SDC of both levels, and the
 tile's Liberty view of each corner) into `build/handoff`. From a clean checkout it took 2 h 44 min at 8
-threads alone on the machine (run 020), 3 h 59 min beside another run (run 022), and about 3 h 50 min for run
+threads alone on the machine (run 020), 3 h 59 min beside another run (run 022), and about 4 h 5 min for run
 026, part of it beside run 025. `doc/integration.rst`
 describes the hand-off views. `make help` lists the other targets.
 
