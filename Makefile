@@ -61,10 +61,18 @@ ci: lock model cases formal own-reset bench tile-place tile-check tile-supplies 
 	@echo "ci: every check passed"
 
 # Every level to GDS, with sign-off of each, the own checks and the hand-off views
-# Each step runs to its verdict, and the target fails if any of them fails.
+# Each step runs to its verdict, and the target fails if any of them fails. The tile's sign-off runs beside
+# the top's flow, which saves about an hour.
 signoff:
 	@failed=""; \
-	for target in signoff-tile signoff-top own-checks handoff; do \
+	if $(MAKE) --no-print-directory tile-final tile-views; then \
+		$(MAKE) --no-print-directory signoff-tile-built & tile_signoff=$$!; \
+		$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
+		wait $$tile_signoff || failed="$$failed signoff-tile"; \
+	else \
+		failed="$$failed tile-final"; \
+	fi; \
+	for target in signoff-top own-checks handoff; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \

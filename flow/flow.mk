@@ -242,6 +242,13 @@ top-check: $(TOP_WORK)/done/place
 signoff-tile: tile-final tile-views
 	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
 
+# Sign-off of the tile as built, with no stage checked first
+# make signoff runs it beside the top's flow, and a second make checking the tile's stamps at the same time
+# would race the first one on their files.
+.PHONY: signoff-tile-built
+signoff-tile-built:
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
+
 signoff-top: top-final
 	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_top.toml -j $(SIGNOFF_JOBS) --out build/flow_top/signoff_full
 

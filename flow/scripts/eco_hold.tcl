@@ -6,6 +6,40 @@ file delete -force $results/5_4_eco_rerouted
 set swap_list {}
 
 extract_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# Count the ports' hold budgets from sign-off's reference register
+# Sign-off times one corner a session, so its port budgets count from the register nearest the fast corner's
+# mean arrival. With both corners loaded the constraints take the register nearest the mean at both, which
+# in run 026 clocked 7.2 ps after the fast mean, and a scan input hop read +4.4 ps here against -1.8 ps at
+# sign-off. The minimum budgets of the ports are moved here by that difference where it is optimistic, so
+# the repair below is only ever stricter than the constraints.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set clock_ports [dict create \
+  clk [list [get_ports [concat {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready} $core_scan_in]] \
+    [get_ports [concat {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser} $core_scan_out]]] \
+  pclk [list [get_ports {psel penable pwrite paddr* pwdata* scan_in[16]}] \
+    [get_ports {prdata* pready pslverr irq scan_out[16]}]]]
+sta::worst_slack_cmd max
+dict for {clock ports} $clock_ports {
+  lassign $ports inputs outputs
+  lassign [::clock_arrival::measure $clock] name pins means
+  set key [lindex [array names ::clock_arrival::chosen $clock,*] 0]
+  set reference [string range $key [string length $clock,] end]
+  set times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+  set offset [sta::time_sta_ui [expr {[dict get $times $clock fast] - [dict get $means fast]}]]
+  puts [format "eco: %s budgets count from %s, %.1f ps from the fast mean" $clock $reference $offset]
+  if {$offset > 0} {
+    set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen($key) -min [expr {-$offset}] -add_delay $inputs
+  } elseif {$offset < 0} {
+    set_output_delay -clock $clock -reference_pin $::clock_arrival::chosen($key) -min $offset -add_delay $outputs
+  }
+}
+
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -228,19 +262,24 @@ foreach swap $swap_list {
 close $channel
 puts "eco: [llength $swap_list] swaps written to $results/5_4_eco_swaps.tcl"
 
-# Buffer what the swaps left short of zero, and route again
-# Paths from input ports read a few ps worse here than at sign-off, which times one corner a session (run 020:
-# -10.2 ps here and -1.8 ps at sign-off on a scan input), so they are repaired here with some to spare. Run
-# 020 left them to sign-off and missed hold there.
+# Buffer what the swaps left short of the margin, and route again
 # The router lays new wires over kept ones on this database (over 300,000 markers in its first pass), so
-# the signal wires are all removed and routed again from the updated guides.
-set worst 0
-set worst_path [find_timing_paths -path_delay min -group_path_count 1]
-if {[llength $worst_path] > 0} {
-  set worst [get_property [lindex $worst_path 0] slack]
+# the signal wires are all removed and routed again from the updated guides. The new routes move hold by a
+# few ps (run 026: a path left at +3.0 ps came out at +0.6 ps), so the routed database is timed again, and
+# a second pass follows where anything is left below zero.
+proc worst_hold {} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
 }
-if {$worst < 0} {
-  puts "eco: hold slack still [format %.2f $worst] ps, inserting buffers"
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set worst [worst_hold]
+  if {$worst >= ($pass == 1 ? $hold_margin : 0.0)} {
+    break
+  }
+  puts "eco: pass $pass, hold slack [format %.2f $worst] ps, inserting buffers"
   remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
@@ -273,7 +312,9 @@ if {$worst < 0} {
   # Write the database before extraction drops the new patches
   write_db $results/5_route.odb
   close [open $results/5_4_eco_rerouted w]
-  puts "eco: wrote $results/5_route.odb"
+  puts "eco: pass $pass wrote $results/5_route.odb"
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_pass$pass.spef
+  report_worst_slack -min
 }
 
 # Timing after the repair

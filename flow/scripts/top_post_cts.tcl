@@ -317,6 +317,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split clock leaves whose registers lie far from their buffer
+# The tree builder clusters sinks within 50 um, yet in run 026 a pclk leaf beside the APB pins also drove two
+# registers 75 um to its east, whose clock pins saw 64.3 ps of slew at TT against the limit of 60 ps. A copy
+# of the leaf buffer, fed from the leaf's own input net, is placed among the far registers and takes them
+# over, so their latency stays close to that of the leaf.
+set reach [ord::microns_to_dbu 60.0]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+    lappend leaf_nets $net
+  }
+}
+set split 0
+foreach net $leaf_nets {
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$far eq {}} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$leaf getMaster] "clock_split_$split"]
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block "clock_split_net_$split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "cts: [llength $far] registers of [$net getName] moved to a copy of [$leaf getName]"
+  incr split
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: $split clock leaves split"
+
 # Port budgets on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

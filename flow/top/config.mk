@@ -64,9 +64,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
 
 # Hold repair on the routed database
 # Routing takes a few ps of hold from scan hops and register file inputs at the fast corner. The repair
-# reads the extracted wires of each corner, as sign-off does, and aims at 3 ps. It swaps data cells to RVT
-# where setup keeps 40 ps, and buffers and routes again only what that leaves below zero.
-export ECO_HOLD_MARGIN = 3
+# reads the extracted wires of each corner, as sign-off does, and aims at 5 ps. It swaps data cells to RVT
+# where setup keeps 40 ps, then buffers what is still below the margin and routes again. The margin covers
+# the 2.4 ps that the new route took from one path and the 1 ps by which flat timing read a boundary path
+# below the views in run 026.
+export ECO_HOLD_MARGIN = 5
 # Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin. The tile's views allow
 # 150 ps at its data pins, and their drivers get the twin above 140 ps.
 export ECO_SLOPE_LIMIT = 300
