@@ -51,3 +51,12 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 what = "unread_input"
 names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "the configuration bus carries 16 bits, and no tile register is wider than 12"
+
+# Own checks seen to fail, in release runs
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/faults/plant.py cut-scan build/flow_tile/signoff_full/layout/final.v"
+command = "make own-scan-tile"
+says = "FAIL scan"
+needs = ["build/flow_tile/signoff_full/layout/final.v"]
+release = true

@@ -69,6 +69,59 @@ what = "unread_input"
 names = ["pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no writable register has a bit above 27 (ITER_k ends at CLIP in bits 27:16), so these write bits are ignored"
 
+# Own checks seen to fail, in release runs
+[[fault]]
+name = "framing_reset_removed"
+patch = "tests/cases/faults/framing_reset_removed.patch"
+command = "make own-reset"
+says = "FAIL reset bench"
+release = true
+
+[[fault]]
+name = "top_scan_chain_cut"
+build = "python3 tests/cases/faults/plant.py cut-scan build/flow_top/signoff_full/layout/final.v"
+command = "make own-scan-top"
+says = "FAIL scan"
+needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v"]
+release = true
+
+[[fault]]
+name = "tile_clock_cut"
+build = "python3 tests/cases/faults/plant.py cut-tile-clock build/flow_top/signoff_full/layout/final.v"
+command = "make own-clock-tree"
+says = "FAIL clock tree"
+needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v",
+  "build/flow_tile/signoff_full/parasitics/SS.spef", "build/flow_tile/signoff_full/parasitics/FF.spef",
+  "build/flow_top/signoff_full/parasitics/SS.spef", "build/flow_top/signoff_full/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name = "core_period_halved"
+build = "python3 tests/cases/faults/plant.py halve-period constraints/tvsr_top.sdc"
+command = "make own-flat-timing"
+says = "FAIL flat timing"
+needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v",
+  "build/flow_tile/signoff_full/parasitics/SS.spef", "build/flow_tile/signoff_full/parasitics/FF.spef",
+  "build/flow_top/signoff_full/parasitics/SS.spef", "build/flow_top/signoff_full/parasitics/FF.spef",
+  "build/flow_tile/views/tvsr_tile_slow.lib", "build/flow_tile/views/tvsr_tile_fast.lib"]
+release = true
+
+[[fault]]
+name = "all_cells_slvt"
+build = "python3 tests/cases/faults/plant.py all-slvt build/flow_top/signoff_full/layout/final.v"
+command = "make own-threshold"
+says = "FAIL threshold share"
+needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v"]
+release = true
+
+[[fault]]
+name = "tile_channel_widened"
+build = "openroad -python -exit tests/cases/faults/move_tile.py build/flow_top/results/6_final.odb"
+command = "make own-floorplan"
+says = "FAIL floorplan figures"
+needs = ["build/flow_tile/results/6_final.odb", "build/flow_top/results/6_final.odb"]
+release = true
+
 # Supply feed points
 # Points along the M9 straps under each 16 um bump pad of the SoC's 50 um bump grid, written by
 # flow/scripts/power_sources.py from the top's grid.

@@ -5,13 +5,23 @@ set insertion_limit 600.0
 set spread_limit 100.0
 
 # Collect the sinks of clk: flop clock pins and register file clock pins
-# Clock gates are part of the tree, not sinks. Arrivals are late (max) arrivals of the rising edge from
-# the clk port, with the constraints' 5% derate, so the spread is that of one analysis.
+# Clock gates are part of the tree, not sinks. Every register that pclk alone reaches belongs to the APB
+# domain, and every other one is a sink of clk, so a register that no clock reaches counts as unclocked.
+# Arrivals are late (max) arrivals of the rising edge from the clk port, with the constraints' 5% derate, so
+# the spread is that of one analysis.
 set sinks {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend sinks $pin
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
   }
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if {"pclk" in $clocks && "clk" ni $clocks} {
+    continue
+  }
+  lappend sinks $pin
 }
 set flop_count [llength $sinks]
 foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
