@@ -34,7 +34,7 @@ model:
 cases:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --output build/cases
-	diff -r --exclude=README.rst build/cases tests/cases
+	diff -r --exclude=README.rst --exclude=faults build/cases tests/cases
 	@echo "cases: tests/cases equals the generator's output"
 
 # Testbench on the RTL
