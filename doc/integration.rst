@@ -4,8 +4,152 @@ Irvine-TVSR integration notes
 ``tvsr_top`` is delivered as a hardened block with eight instances of the hardened tile ``tvsr_tile`` and 18
 ``fakeregfile_128x64`` macros inside it. You place it as one macro, connect its ports as *Irvine-TVSR interface*
 describes, feed its supplies at the bumps above it, and bring ``clk`` to its southwest corner. This note says
-what the hand-off views contain and what they leave out. The design is not signed off yet. The README lists what
-stands open.
+where the pins are, what the block expects of its clock, resets and supplies, what the hand-off views contain,
+and what was not checked. The README says which targets are met and which stand open, each with its run.
+
+
+Pins
+----
+
+The die is 368.1 x 306.7 um (1.2:1). Every pin of the top lies on the edge that faces the logic that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Layer
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south, at the west corner (within 10 um of it)
+     - M5
+   * - input stream
+     - ``s_axis_*``
+     - south, west of the centre
+     - M5
+   * - output stream
+     - ``m_axis_*``
+     - south, east of the centre
+     - M5
+   * - APB, its clock and reset, ``irq``
+     - ``pclk``, ``presetn``, ``psel`` to ``pslverr``, ``irq``
+     - west, over the lower two tiles
+     - M4
+   * - scan
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - north, over the west column
+     - M5
+
+The tile's ports all lie on its east edge on M4, read words at the south end, write words at the north end and
+control, configuration, clock and scan between them. The west column of tiles is placed R0 and the east column
+R180, so each tile's port edge faces the macro field.
+
+
+Clock
+-----
+
+``clk`` must enter at the southwest corner, where its pin is. Every flop and macro is specified at no more than
+600 ps of insertion delay from that pin and within 100 ps of each other, so that the block lines up with its
+neighbours in the display pipeline. Flat timing of run 026 (both netlists and their parasitics) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest arrival
+     - Spread
+   * - SS
+     - 534.4 ps
+     - 87.5 ps
+   * - FF
+     - 347.8 ps
+     - 56.5 ps
+
+The register files are clocked ahead of the registers on purpose, to cover their 50 ps of hold. Each tile's
+``clk`` pin is driven by a BUFx12f beside it, which gives 20.5 to 23 ps of slew at SS, and the tile views
+state the tile's insertion delay at 22 ps of clock slew. The tile is timed at up to 60 ps at its clock pin,
+the budget of the specification's timing split. ``pclk`` enters on the west edge with the APB ports and is
+asynchronous to ``clk``.
+
+The port budgets count from the registers' mean clock arrival at each corner. Give the block its clock with the
+same latency as the neighbours that the budgets assume, or shift the budgets by the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` (input, output delay)
+     - ``shift``
+   * - input stream
+     - 450 ps, 450 ps on ``s_axis_tready``
+     - 2.5 ns
+   * - output stream
+     - 400 ps, 400 ps on ``m_axis_tready``
+     - 2.5 ns
+   * - APB (on ``pclk``)
+     - 2.0 ns both ways
+     - 2.5 ns
+   * - scan ports, ``scan_en``
+     - 500 ps
+     - 2.5 ns
+
+Every minimum delay is 0 against the same reference. In ``shift`` both clocks run at 100 MHz with ``scan_en``
+at 1.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted asynchronously and released
+through two flops of its own domain. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for at
+least 4 ``pclk`` cycles. A reset of one domain alone leaves the other running. A core reset loses the quads in
+flight and keeps the registers, and an APB reset restores the registers' defaults while the planes in flight
+finish on the values already applied. *Irvine-TVSR interface*, section Resets, gives every outcome and what an
+access in the first cycle after each reset does.
+
+
+Scan
+----
+
+The flow swaps every flop for a scan flop and stitches 17 chains at the top. Chains 0 to 15 run on ``clk``:
+each starts at its ``scan_in`` port on the north edge, passes top registers down to one chain of a tile
+(chain k through chain k mod 2 of tile k/2), and comes back up through top registers to its ``scan_out``.
+Chain 16 holds the APB registers on ``pclk``. ASAP7's scan flop has only an inverted output, so a chain's data
+inverts at each flop. ``make own-checks`` shifts a pattern through every chain of the final netlists
+(``scripts/own/scan_chains.py``) and reports each chain's length. To shift, hold ``scan_en`` at 1, run both
+clocks at up to 100 MHz, and keep both resets high. The register file wrapper holds both macro enables low
+while ``scan_en`` is 1, so shifting never reads or writes a macro.
+
+
+Supplies and power
+------------------
+
+The top carries ``VDD`` and ``VSS`` on M8 and M9 straps, reaches the tiles' M6 grids through M7 and the macros'
+M4 straps through M5 to M7. Signals use M1 to M7 inside the top and M1 to M6 inside each tile, so M8 and M9 over
+the block hold only its own supply straps.
+
+The static IR drop limit of 3% a rail is shared: 1% for the tile and 2% for the top, because their drops add.
+The top's figure assumes that each rail is fed by bumps on a 50 um grid, with 16 um pads over the M9 straps, as
+``power.sources`` in ``signoff/tvsr_top.toml`` lists them. A coarser bump pattern raises the drop. Run 026 gave
+0.19% in the tile and 1.72% at the top, 1.9% in all.
+
+Sign-off's power check reads the activity of the bench's sustained workload at TT. Each register file counts
+2.0 mW, as the specification asks, since the flow's copy of its view carries no clock-pin energy. The figures
+rest on the register file's typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Of which
+   * - tile (run 026)
+     - 11.2 mW
+     - clock 3.8 mW, leakage 0.08 mW
+   * - top (run 026)
+     - 164.3 mW
+     - eight tiles and 18 register files 128.5 mW, clock 16.2 mW, leakage 2.4 mW
 
 
 Hand-off views
@@ -60,43 +204,19 @@ the SDF conditions ``early`` and ``late``, because OpenSTA keeps only one of two
 type. Each data pin carries a ``max_transition`` of 150 ps and ``clk`` one of 60 ps, the budgets of the
 specification's timing split, and the tile is signed off across those slews. Drive the pins within them.
 
-On run 023's layouts the top timed on these views agreed with flat timing (both netlists and parasitics)
-within 8.3 ps on every path into and out of the tiles at SS and FF, where the earlier views differed by up to
-52.5 ps (record 024).
-
-Clock
------
-
-``clk`` must enter at the southwest corner of the block, where its pin is. Every flop and macro is specified at
-no more than 600 ps of insertion delay from that pin and within 100 ps of each other, so that the block lines up
-with its neighbours in the display pipeline. ``pclk`` enters on the west edge with the APB ports and is asynchronous to ``clk``.
-The register files are clocked ahead of the registers on purpose, to cover their 50 ps of hold. Record 023 gives
-the measured insertion and spread, and the README says which of these figures are met.
-
-The port budgets of the constraints count from the registers' mean clock arrival at each corner (450 ps of input
-delay on the input stream, 400 ps of output delay on the output stream, 2.0 ns on APB). Give the block its
-clock with the same latency as the neighbours that the budgets assume, or shift the budgets by the difference.
+On run 026's layouts the top timed on these views agreed with flat timing within 3.9 ps on every path into and
+out of the tiles at SS and FF, where the views written by ``write_timing_model`` differed by up to 52.5 ps
+(records 024 and 026).
 
 
-Supplies
---------
+What was not checked
+--------------------
 
-The top carries ``VDD`` and ``VSS`` on M8 and M9 straps, and the tiles' grids reach up to M6. The static IR
-drop limit of 3% a rail is shared: 1% for the tile and 2% for the top. The top's figure assumes that each rail
-is fed by bumps on a 50 um grid, with 16 um pads over the M9 straps, as ``power.sources`` in
-``signoff/tvsr_top.toml`` lists them. A coarser bump pattern raises the drop.
-
-Signals use M1 to M7 inside the top and M1 to M6 inside each tile, so M8 and M9 over the block hold only the
-block's own supply straps.
-
-
-Scan
-----
-
-The flow swaps every flop for a scan flop and stitches 17 chains at the top. Chains 0 to 15 run on ``clk``:
-each starts at its ``scan_in`` port on the north edge, passes top registers down to one chain of a tile
-(chain k through chain k mod 2 of tile k/2), and comes back up through top registers to its ``scan_out``.
-Chain 16 holds the APB registers on ``pclk``. ASAP7's scan flop has only an inverted output, so a chain's data
-inverts at each flop. ``make own-checks`` shifts a pattern through every chain of the final netlists
-(``scripts/own/scan_chains.py``) and reports each chain's length. In shift mode both clocks run at 100 MHz with
-``scan_en`` at 1, and the register file wrapper holds both macro enables low.
+- The register file has a typical-only timing model. Its paths are timed at SS and FF with a 10% derate on its
+  delays, and every figure that passes through it is an estimate.
+- Sign-off's deck reads the top's GDS with the tiles merged in. Its markers lie in rules that stock ASAP7 blocks
+  also break, and no class of error beyond those was found.
+- Dynamic IR drop, electromigration and crosstalk delay were not analysed. Power comes from one workload run at
+  TT.
+- Timing of ``shift`` mode uses the same layout and constraints file with ``scan_en`` held at 1. No ATPG was run,
+  and the scan check shifts a pattern through each chain without capturing.

@@ -476,7 +476,11 @@ then delays the ungated tree by its own estimate to meet the tiles' flops, which
 SS, so the flow takes those delay buffers off again while the latest ungated register is later than the latest
 gated one. The tile views state the tile's insertion delay at 22 ps of clock slew, and the flow then gives each
 tile's clock pin a BUFx12f beside it, on the net that the tree builder brought there, which delivers that slew
-(20.6 to 23.1 ps at SS in run 025). The register files are taken off the clock before the tree is built. Each is then hung on a buffer
+(20.6 to 23.1 ps at SS in run 025). The tree builder clusters a leaf's registers within about 50 um, yet one
+pclk leaf of run 026 also drove two registers 75 um away, whose clock pins saw 64.3 ps of slew at TT against
+the 60 ps that sign-off allows. A leaf whose registers lie more than 60 um from its buffer therefore has those
+registers moved to a copy of the buffer, placed among them and fed from the leaf's own input net, so their
+latency stays close to that of the leaf. The register files are taken off the clock before the tree is built. Each is then hung on a buffer
 of the ungated tree through a launch buffer beside that buffer, which drives the long wire, and a clock buffer
 beside the macro's clock pins, and is placed 30 ps ahead of the registers' mean arrival at FF. Because that
 lead grows at SS, the routed ECO swaps both clock buffers of a register file that still comes more than 80 ps
