@@ -29,12 +29,26 @@ proc extract_corners {spef} {
 # slope, its master and its faster twin
 # The twin is empty where no faster flavor exists. Tie cells hold the tiles' unused inputs, which have no
 # limit in the views.
+# A long wire takes the slope at its far loads past the slope at its driver (run 027: 363 ps at two buffer
+# inputs behind a port buffer whose own pin stayed under the limit), so every load pin is read.
 proc faster_twins {limit tile_limit} {
   set slow_drivers {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     set slope [get_property $pin slew_max]
     if {[string is double -strict $slope] && $slope > $limit} {
       dict set slow_drivers [get_full_name $pin] $slope
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    set slope [get_property $pin slew_max]
+    if {![string is double -strict $slope] || $slope <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set name [get_full_name $driver]
+      if {![dict exists $slow_drivers $name] || [dict get $slow_drivers $name] < $slope} {
+        dict set slow_drivers $name $slope
+      }
     }
   }
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tvsr_tile"] -filter "direction == input"] {

@@ -7,36 +7,62 @@ set swap_list {}
 
 extract_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# Count the ports' hold budgets from sign-off's reference register
-# Sign-off times one corner a session, so its port budgets count from the register nearest the fast corner's
+# Count the port budgets from sign-off's reference registers
+# Sign-off times one corner a session, so its port budgets count from the register nearest that corner's
 # mean arrival. With both corners loaded the constraints take the register nearest the mean at both, which
 # in run 026 clocked 7.2 ps after the fast mean, and a scan input hop read +4.4 ps here against -1.8 ps at
-# sign-off. The minimum budgets of the ports are moved here by that difference where it is optimistic, so
-# the repair below is only ever stricter than the constraints.
+# sign-off. In run 027 the register came 11.7 ps before the slow mean, and an input stream path read +3.4 ps
+# here and -8.3 ps at sign-off. Each budget is moved here by that difference where it is optimistic (the
+# minimum by the fast corner's, the maximum by the slow corner's), so the repair below is only ever
+# stricter than the constraints. The maximum budgets are those of the functional mode in the constraints.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set clock_ports [dict create \
-  clk [list [get_ports [concat {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready} $core_scan_in]] \
-    [get_ports [concat {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser} $core_scan_out]]] \
-  pclk [list [get_ports {psel penable pwrite paddr* pwdata* scan_in[16]}] \
-    [get_ports {prdata* pready pslverr irq scan_out[16]}]]]
+set port_budgets [list \
+  clk input {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser} 450 \
+  clk input {m_axis_tready} 400 \
+  clk input $core_scan_in 500 \
+  clk output {s_axis_tready} 450 \
+  clk output {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser} 400 \
+  clk output $core_scan_out 500 \
+  pclk input {psel penable pwrite paddr* pwdata*} 2000 \
+  pclk input {scan_in[16]} 500 \
+  pclk output {prdata* pready pslverr irq} 2000 \
+  pclk output {scan_out[16]} 500]
 sta::worst_slack_cmd max
-dict for {clock ports} $clock_ports {
-  lassign $ports inputs outputs
+foreach clock {clk pclk} {
   lassign [::clock_arrival::measure $clock] name pins means
   set key [lindex [array names ::clock_arrival::chosen $clock,*] 0]
-  set reference [string range $key [string length $clock,] end]
-  set times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
-  set offset [sta::time_sta_ui [expr {[dict get $times $clock fast] - [dict get $means fast]}]]
-  puts [format "eco: %s budgets count from %s, %.1f ps from the fast mean" $clock $reference $offset]
-  if {$offset > 0} {
-    set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen($key) -min [expr {-$offset}] -add_delay $inputs
-  } elseif {$offset < 0} {
-    set_output_delay -clock $clock -reference_pin $::clock_arrival::chosen($key) -min $offset -add_delay $outputs
+  set reference $::clock_arrival::chosen($key)
+  set times [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+  foreach corner {fast slow} {
+    set offset($clock,$corner) [sta::time_sta_ui [expr {[dict get $times $clock $corner] - [dict get $means $corner]}]]
+  }
+  puts [format "eco: %s budgets count from %s, %.1f ps from the fast mean and %.1f ps from the slow mean" \
+    $clock [string range $key [string length $clock,] end] $offset($clock,fast) $offset($clock,slow)]
+}
+foreach {clock direction patterns budget} $port_budgets {
+  set ports [get_ports $patterns]
+  set reference $::clock_arrival::chosen([lindex [array names ::clock_arrival::chosen $clock,*] 0])
+  set early $offset($clock,fast)
+  set late $offset($clock,slow)
+  if {$direction eq "input"} {
+    if {$early > 0} {
+      set_input_delay -clock $clock -reference_pin $reference -min [expr {-$early}] -add_delay $ports
+    }
+    if {$late < 0} {
+      set_input_delay -clock $clock -reference_pin $reference -max [expr {$budget - $late}] -add_delay $ports
+    }
+  } else {
+    if {$early < 0} {
+      set_output_delay -clock $clock -reference_pin $reference -min $early -add_delay $ports
+    }
+    if {$late > 0} {
+      set_output_delay -clock $clock -reference_pin $reference -max [expr {$budget + $late}] -add_delay $ports
+    }
   }
 }
 
@@ -209,38 +235,53 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 
-  # Collect the output pins first, since a timing query or a swap invalidates the paths found
-  set outputs {}
+  # Collect each path's output pins first, since a timing query or a swap invalidates the paths found
+  set path_outputs {}
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set launched 0
+    set outputs {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_full_name $pin] eq $start} {
         set launched 1
       }
       if {$launched && [get_property $pin direction] eq "output"} {
-        dict set outputs [get_full_name $pin] 1
+        lappend outputs [get_full_name $pin]
       }
     }
+    lappend path_outputs $outputs
   }
 
-  # Swap the cells whose setup slack leaves room
+  # Swap one cell of each path, where its setup slack leaves room
+  # A swapped cell's nets lose their parasitics until the next extraction, so the setup slack of the other
+  # cells on its paths reads too high until then. Run 027 swapped several cells of one input path in a round,
+  # and that path lost 65 ps of setup. A path that already holds a cell swapped in this round is left for the
+  # next round.
   set swaps 0
-  foreach name [dict keys $outputs] {
-    set pin [get_pins $name]
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[dict exists $faster [get_full_name $cell]] || [string match ICG* $master]
-        || ![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
-      continue
+  set round_cells {}
+  foreach outputs $path_outputs {
+    foreach name $outputs {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $round_cells $cell_name]} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      if {[dict exists $faster $cell_name] || [string match ICG* $master]
+          || ![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
+        continue
+      }
+      if {[get_lib_cells -quiet */$twin] eq "" || [get_property $pin slack_max] < $setup_room} {
+        continue
+      }
+      replace_cell $cell $twin
+      lappend swap_list [list $cell_name $twin]
+      dict set round_cells $cell_name 1
+      incr swaps
+      break
     }
-    if {[get_lib_cells -quiet */$twin] eq "" || [get_property $pin slack_max] < $setup_room} {
-      continue
-    }
-    replace_cell $cell $twin
-    lappend swap_list [list [get_full_name $cell] $twin]
-    incr swaps
   }
   puts "eco: round $round, [llength $paths] endpoints short of the margin, $swaps cells made RVT"
   incr swapped $swaps
