@@ -46,6 +46,9 @@ proc faster_twins {limit tile_limit} {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
       set name [get_full_name $driver]
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
       if {![dict exists $slow_drivers $name] || [dict get $slow_drivers $name] < $slope} {
         dict set slow_drivers $name $slope
       }

@@ -228,6 +228,7 @@ if {$leaves_slowed > 0} {
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_room $::env(ECO_SETUP_ROOM)
 set swapped 0
+set hold_swaps {}
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
     -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -279,6 +280,7 @@ for {set round 1} {$round <= 4} {incr round} {
       replace_cell $cell $twin
       lappend swap_list [list $cell_name $twin]
       dict set round_cells $cell_name 1
+      dict set hold_swaps $cell_name $master
       incr swaps
       break
     }
@@ -291,6 +293,40 @@ for {set round 1} {$round <= 4} {incr round} {
   extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }
 puts "eco: $swapped cells made RVT"
+report_worst_slack -min
+
+# Undo the swaps on paths that they took below zero setup
+# A cell's setup slack can be read through nets of cells swapped earlier in the same round, which have lost
+# their parasitics, so it reads too much room. In run 028 an input stream path fell from +58.7 to -6.6 ps
+# that way. Every swapped cell on a path below zero setup gets its master back, and the hold buffers below
+# mend what that leaves.
+report_worst_slack -max
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set undo {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      if {[catch {get_cells -quiet -of_objects [get_property $point pin]} cell] || $cell eq ""} {
+        continue
+      }
+      if {[dict exists $hold_swaps [get_full_name $cell]]} {
+        dict set undo [get_full_name $cell] [dict get $hold_swaps [get_full_name $cell]]
+      }
+    }
+  }
+  if {[dict size $undo] == 0} {
+    break
+  }
+  dict for {name master} $undo {
+    replace_cell [get_cells $name] $master
+    lappend swap_list [list $name $master]
+    dict unset hold_swaps $name
+  }
+  puts "eco: round $round, [llength $paths] endpoints below zero setup, [dict size $undo] swaps undone"
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
+}
+report_worst_slack -max
 report_worst_slack -min
 
 # Keep the swaps for a session of their own
@@ -306,8 +342,8 @@ puts "eco: [llength $swap_list] swaps written to $results/5_4_eco_swaps.tcl"
 # Buffer what the swaps left short of the margin, and route again
 # The router lays new wires over kept ones on this database (over 300,000 markers in its first pass), so
 # the signal wires are all removed and routed again from the updated guides. The new routes move hold by a
-# few ps (run 026: a path left at +3.0 ps came out at +0.6 ps), so the routed database is timed again, and
-# a second pass follows where anything is left below zero.
+# few ps (runs 026 and 027: a path out of tile 3 left at 3 and 5 ps came out at +0.6 and +0.4 ps), so the
+# routed database is timed again, and a second pass follows where anything is left below the floor.
 proc worst_hold {} {
   set paths [find_timing_paths -path_delay min -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -317,7 +353,7 @@ proc worst_hold {} {
 }
 for {set pass 1} {$pass <= 2} {incr pass} {
   set worst [worst_hold]
-  if {$worst >= ($pass == 1 ? $hold_margin : 0.0)} {
+  if {$worst >= ($pass == 1 ? $hold_margin : $::env(ECO_HOLD_FLOOR))} {
     break
   }
   puts "eco: pass $pass, hold slack [format %.2f $worst] ps, inserting buffers"
