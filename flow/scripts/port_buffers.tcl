@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+set strengthened 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
@@ -20,5 +21,14 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
   incr moved
+
+  # Give an input's buffer the drive for the wire that it now starts
+  # A BUFx2 beside the west edge drove 130 um of wire to two APB buffers, which saw 363 ps at SS after
+  # routing against the 320 ps limit, where the placement estimate had kept it inside (run 027).
+  set master [[$inst getMaster] getName]
+  if {[$bterm getIoType] eq "INPUT" && [regsub {^BUFx2_} $master {BUFx4f_} stronger]} {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr strengthened
+  }
 }
-puts "ports: $moved port buffers moved beside their pins"
+puts "ports: $moved port buffers moved beside their pins, $strengthened input buffers made BUFx4f"
