@@ -373,6 +373,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), 1 in sign-off's routing check; deck: stock rules only
      - 42,318
      - 7,658
+   * - `027 <027_clean_make_signoff.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run (PASS)
+     - +13.3
+     - 0
+     - +10.4
+     - 0.811
+     - 0
+     - 0 (router), deck: stock rules only
+     - 26,631
+     - 3,636
+   * - `027 <027_clean_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run (FAIL: setup -8.3 ps on the input stream, slew 363 ps at two APB buffers; own flat timing fails)
+     - -8.3
+     - -44.5
+     - +0.38
+     - 1.033
+     - 0
+     - 0 (router), 0 in sign-off's routing check; deck: stock rules only
+     - 42,337
+     - 7,660
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

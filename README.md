@@ -6,18 +6,17 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-The design is not signed off. Run 026 is `make signoff` from a fresh clone of commit e51c08f, the first build
-with the boundary budgets of the specification's timing split: a BUFx12f beside each tile's clock pin, tile
-views measured on the routed tile with slew limits on their pins, and the top repaired against those limits. The
-tile gives SIGNOFF PASS with its figures recorded from that run. The top fails two items by small margins, a
-hold miss of 1.8 ps at FF on one scan input path and 64.3 ps of clock slew at TT on two APB register clock pins
-against 60 ps, and its record check, whose figures come from run 021. Record 026 gives the own checks' results.
-On run 023's layout the new views agree with flat timing within 8.3 ps on every boundary path, where the old
-ones differed by up to 52.5 ps (record 024).
+The design is not signed off. Run 027 is `make signoff` from a fresh clone of commit f7f6c45 with an empty
+build folder, at 8 threads. The tile gives SIGNOFF PASS. The top closes the three misses of run 026 (hold at FF,
+clock slew at TT and one M3 spacing marker) and fails sign-off on two new ones that its routed ECO made: setup
+misses by 8.3 ps on the input stream, and two APB buffers behind one port buffer see 363 ps of slew at SS
+against 320 ps. The project's flat timing check also fails, on those two and on a hold miss of 0.58 ps out of
+tile 3. Every boundary path agrees with the tile views within 4.0 ps. Record 027 gives the causes, and commits
+f632552, e8be36f and 1fffac2 hold the fixes, which no complete run has yet built.
 
-![Top level after routing and the ECO, run 026](runs/tvsr_top_layout.png)
+![Top level after routing and the ECO, run 027](runs/tvsr_top_layout.png)
 
-The picture shows the routed top of run 026: the eight tiles in two columns, the estimate-buffer macros along
+The picture shows the routed top of run 027: the eight tiles in two columns, the estimate-buffer macros along
 the field's edges, the input buffer and feeder at the south, and the network's delay lines running up the
 middle to the tiles that they feed.
 
@@ -28,24 +27,24 @@ paths through the macros as estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.3 ps; top +41.2 ps (sign-off, on the tile's measured views) | 026 |
-| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +10.4 ps; top -1.8 ps on one scan input path (open) | 026 |
-| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 026 |
-| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 30.3 ps against 50 ps | 026 |
-| Insertion delay from the corner, skew | 600 ps, 100 ps | 534.4 ps; spread 87.5 ps at SS, 56.5 ps at FF (flat) | 026, own-clock-tree |
-| Clock slew at clock pins | sign-off's 60 ps | 64.3 ps at TT on two APB register pins (open); tile clock pins within the views' 60 ps | 026 |
-| SLVT share of cells | 28% | tile 23.9%, top 18.7%, whole design 23.0% | 026, own-threshold |
-| Tile utilization | 58% final | 57.8% after routing | 026 |
-| Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check passes) | 026 |
-| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um, 1.541:1) | 026, own-floorplan |
-| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.19%; top 1.72% | 026 |
-| Top on tile models against flat timing | 10 ps | within 3.9 ps on every boundary path at SS and FF; no slew or capacitance limit broken in flat timing; flat hold -0.38 ps at FF on one path out of tile 3 (open) | 026, own-flat-timing |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.3 ps; top -8.3 ps on 12 input stream paths, made by the ECO (open) | 027 |
+| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +10.4 ps; top +0.38 ps (sign-off, on the tile's measured views) | 027 |
+| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 027 |
+| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 30.8 ps against 50 ps | 027 |
+| Insertion delay from the corner, skew | 600 ps, 100 ps | 534.0 ps; spread 87.6 ps at SS, 58.3 ps at FF (flat) | 027, own-clock-tree |
+| Clock slew at clock pins | sign-off's 60 ps | every clock pin within 60 ps at TT; tile clock pins 20.5 to 22.9 ps at SS | 027 |
+| SLVT share of cells | 28% | tile 23.9%, top 18.6%, whole design 23.0% | 027, own-threshold |
+| Tile utilization | 58% final | 57.4% after routing | 027, own-floorplan |
+| Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check passes) | 027 |
+| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um, 1.541:1) | 027, own-floorplan |
+| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.19%; top 1.72% | 027 |
+| Top on tile models against flat timing | 10 ps | within 4.0 ps on every boundary path at SS and FF; flat timing fails on sign-off's setup and slew misses and on a hold miss of 0.58 ps out of tile 3 (open) | 027, own-flat-timing |
 | 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | bench |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; top lines 99.2%, branches 99.5%; tile 100% and 100%; mutant checks pass | 026 |
-| Gate simulation | every run on both netlists | top 24 of 24 items | 026 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass the deck (the top's 150,241 markers lie in rules that stock blocks also break); sign-off's routing check finds one M3 corner spacing error at the top after the ECO's reroute (open) | 026 |
-| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 026, own-scan-tile, own-scan-top |
-| Four-state reset | no control output unknown | passes, in CI | own-reset |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; top lines 99.2%, branches 99.5%; tile 100% and 100%; mutant checks pass | 027 |
+| Gate simulation | every run on both netlists | top 24 of 24 items | 027 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass the deck and LVS (the top's 150,213 markers lie in rules that stock blocks also break); sign-off's routing check finds no marker | 027 |
+| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 027, own-scan-tile, own-scan-top |
+| Four-state reset | no control output unknown | passes, in CI and in run 027 | own-reset |
 
 ## Size
 
@@ -66,21 +65,21 @@ report, a review or a failing test.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Hold at FF misses by 1.8 ps on one path, from `scan_in[6]` to a scan input in tile 4's estimate buffer (run
-  026). The routed ECO read -7.1 ps there before its hold buffers and reroute, and does not time the database
-  again after that route. The planned fix is an ECO that repeats its hold step on the rerouted database.
-- Sign-off's clock check finds 64.3 ps of slew at TT on two APB register clock pins against 60 ps (run 026).
-  It has not been traced yet.
-- Flat timing misses hold by 0.38 ps at FF from tile 3's `estimate[1]` to tile 4's estimate buffer (the views
-  give +0.58 ps there), the same ECO margin as above. Every boundary path now agrees with the views within
-  3.9 ps, and flat timing breaks no slew or capacitance limit (run 026).
-- Sign-off's routing check finds one M3 corner spacing error at the top (`net4321` beside `u_network/_00123_`)
-  after the ECO's reroute, which the router itself reported clean.
-- The top's figures in `runs/signoff.csv` are still run 021's. Run 026's top passed the record check against
-  them, and they are to be recorded from the first top that passes. The tile's figures come from run 026.
-- A clean `make signoff` of one commit that passes everything has not been run. Run 026's make was restarted
-  once in the same folder after a stray kill, and its tile's level check failed only because the tile's record
-  predated that run (record 026).
+- Setup at SS misses by 8.3 ps on 12 paths from `s_axis_tvalid` into the unpacker (run 027). The routed ECO
+  read the input budgets from a register 10 ps before the slow corner's mean, where sign-off takes the mean,
+  and swapped two cells of those paths to RVT against slack that it read through nets without parasitics.
+  The ECO now moves the maximum budgets by that offset and gives back the swaps that break setup (commits
+  f632552 and e8be36f).
+- Two APB buffers behind the port buffer of `pwdata[3]` see 363 ps of slew at SS against 320 ps, at the end of
+  130 um of wire from a BUFx2 (run 027). The input port buffers are now BUFx4f (commit 1fffac2).
+- Flat timing misses hold by 0.58 ps at FF from tile 3's `wr_even[1]` to tile 4's estimate buffer, where the
+  views give +0.38 ps (run 027). The ECO's reroute takes about 5 ps from that path, and the ECO now runs a
+  second pass where the rerouted database holds less than 2 ps (commit e8be36f). Every boundary path agrees
+  with the views within 4.0 ps.
+- The top's figures in `runs/signoff.csv` are still run 021's. They are to be recorded from the first top that
+  passes. The tile's figures come from run 026, and run 027's tile matched them.
+- No clean `make signoff` of one commit has yet passed everything. The fixes above have not yet been built in
+  a complete run.
 
 ## Using the repository
 
@@ -99,10 +98,15 @@ black box. A clean clone took 11 to 15 min.
 `make signoff` builds every level from the checkout to GDS, including the top's hold and slope ECO on its
 routed database, runs `signoff` at each level and the project's own checks (`make own-checks`), and writes the
 hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and the flow's written SDC of both levels, and the
-tile's Liberty view of each corner) into `build/handoff`. From a clean checkout it took 2 h 44 min at 8
-threads alone on the machine (run 020), 3 h 59 min beside another run (run 022), and about 4 h 5 min for run
-026, part of it beside run 025. `doc/integration.rst`
-describes the hand-off views. `make help` lists the other targets.
+tile's Liberty view of each corner) into `build/handoff`. The tile's sign-off runs beside the top's flow. From
+a clean checkout run 027 took 3 h 50 min at 8 threads, with other runs beside it for part of the time.
+`doc/integration.rst` describes the hand-off views. `make help` lists the other targets.
+
+Each of the project's own checks has a bad input that makes it fail, kept in `tests/cases/faults` and listed
+as a `[[fault]]` in the sign-off configurations. `signoff run --release` plants each in a copy of the project
+and checks that the own check fails on it. Each fault was planted by hand on run 026's layout and made its
+check fail, and the clock tree check was corrected on the way, since it first passed with a tile's clock pin
+cut. No release run has been made yet.
 
 | Folder | Contents |
 |---|---|
