@@ -395,6 +395,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), 0 in sign-off's routing check; deck: stock rules only
      - 42,337
      - 7,660
+   * - `028 <028_top_eco_port_offsets.rst>`_
+     - top
+     - ECO again on run 027's routed database (commit f632552), GDS, whole sign-off run (FAIL: setup -8.3 ps, slew 339.8 ps at two APB buffers)
+     - -8.3
+     - -44.5
+     - +0.38 (ECO)
+     - 1.033
+     - 0
+     - 0 (router), 0 in sign-off's routing check; deck: stock rules only
+     - not recorded
+     - not recorded
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is
