@@ -1,5 +1,5 @@
 027: make signoff from a clean checkout, with the ECO's port reference and the clock leaf split
-=============================================================================================
+===============================================================================================
 
 Run 027 is ``make signoff`` in a fresh clone of commit f7f6c45 with an empty build folder, at 8 threads, from
 11:31 to 15:21. It is the first run in which the tile's sign-off runs beside the top's flow. Nothing was

@@ -1,5 +1,5 @@
 028: the top's ECO again on run 027's routed database, with both port offsets and load slopes
-==============================================================================================
+=============================================================================================
 
 Run 028 copies run 027's build (without its sign-off outputs), checks out commit f632552 and runs ``make
 top-final``. The content stamps rerun only the ECO and the final stage, on run 027's routed database, and
