@@ -68,10 +68,12 @@ Every open item stands in `signoff/pending` with its figure.
 - Setup at SS misses by 8.3 ps on 12 paths from `s_axis_tvalid` into the unpacker (run 027). The routed ECO
   read the input budgets from a register 10 ps before the slow corner's mean, where sign-off takes the mean,
   and swapped two cells of those paths to RVT against slack that it read through nets without parasitics.
-  The ECO now moves the maximum budgets by that offset and gives back the swaps that break setup (commits
-  f632552 and e8be36f).
+  The ECO now moves the maximum budgets by that offset (commit f632552), which alone still left -8.3 ps on
+  run 027's database (run 028), and gives back the swaps that break setup (commit e8be36f), which read
+  +58.6 ps there before the reroute.
 - Two APB buffers behind the port buffer of `pwdata[3]` see 363 ps of slew at SS against 320 ps, at the end of
-  130 um of wire from a BUFx2 (run 027). The input port buffers are now BUFx4f (commit 1fffac2).
+  130 um of wire from a BUFx2 (run 027), and 339.8 ps with its SLVT twin (run 028). The input port buffers
+  are now BUFx4f (commit 1fffac2).
 - Flat timing misses hold by 0.58 ps at FF from tile 3's `wr_even[1]` to tile 4's estimate buffer, where the
   views give +0.38 ps (run 027). The ECO's reroute takes about 5 ps from that path, and the ECO now runs a
   second pass where the rerouted database holds less than 2 ps (commit e8be36f). Every boundary path agrees
