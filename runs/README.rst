@@ -406,6 +406,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), 0 in sign-off's routing check; deck: stock rules only
      - not recorded
      - not recorded
+   * - `029 <029_top_eco_swap_undo.rst>`_
+     - top
+     - ECO again on run 027's routed database (commit e8be36f), two passes, stopped before the final stage
+     - +26.6 (ECO)
+     - 0 (ECO)
+     - +0.41 (ECO)
+     - 1.033
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

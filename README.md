@@ -69,15 +69,15 @@ Every open item stands in `signoff/pending` with its figure.
   read the input budgets from a register 10 ps before the slow corner's mean, where sign-off takes the mean,
   and swapped two cells of those paths to RVT against slack that it read through nets without parasitics.
   The ECO now moves the maximum budgets by that offset (commit f632552), which alone still left -8.3 ps on
-  run 027's database (run 028), and gives back the swaps that break setup (commit e8be36f), which read
-  +58.6 ps there before the reroute.
+  run 027's database (run 028), and gives back the swaps that break setup (commit e8be36f), after which the
+  ECO read +26.6 ps on that database (run 029, not signed off).
 - Two APB buffers behind the port buffer of `pwdata[3]` see 363 ps of slew at SS against 320 ps, at the end of
   130 um of wire from a BUFx2 (run 027), and 339.8 ps with its SLVT twin (run 028). The input port buffers
   are now BUFx4f (commit 1fffac2).
 - Flat timing misses hold by 0.58 ps at FF from tile 3's `wr_even[1]` to tile 4's estimate buffer, where the
-  views give +0.38 ps (run 027). The ECO's reroute takes about 5 ps from that path, and the ECO now runs a
-  second pass where the rerouted database holds less than 2 ps (commit e8be36f). Every boundary path agrees
-  with the views within 4.0 ps.
+  views give +0.38 ps (run 027). The ECO's reroute takes about 5 ps from that path each time. A second ECO
+  pass below 2 ps (commit e8be36f) buffered it to +5.0 ps and the reroute left +0.41 ps again (run 029), so
+  the cause on the routed net is still to be found. Every boundary path agrees with the views within 4.0 ps.
 - The top's figures in `runs/signoff.csv` are still run 021's. They are to be recorded from the first top that
   passes. The tile's figures come from run 026, and run 027's tile matched them.
 - No clean `make signoff` of one commit has yet passed everything. The fixes above have not yet been built in
