@@ -341,9 +341,8 @@ puts "eco: [llength $swap_list] swaps written to $results/5_4_eco_swaps.tcl"
 
 # Buffer what the swaps left short of the margin, and route again
 # The router lays new wires over kept ones on this database (over 300,000 markers in its first pass), so
-# the signal wires are all removed and routed again from the updated guides. The new routes move hold by a
-# few ps (runs 026 and 027: a path out of tile 3 left at 3 and 5 ps came out at +0.6 and +0.4 ps), so the
-# routed database is timed again, and a second pass follows where anything is left below the floor.
+# the signal wires are all removed and routed again from the updated guides. The routed database is timed
+# again, and a second pass follows where anything is left below the floor.
 proc worst_hold {} {
   set paths [find_timing_paths -path_delay min -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -351,6 +350,37 @@ proc worst_hold {} {
   }
   return [get_property [lindex $paths 0] slack]
 }
+
+# Put a buffer on the pin of each endpoint below the floor
+# After the first reroute, repair_timing read a path out of tile 3 at 5 ps though none of its buffers was on
+# that path, and the rerouted database read +0.4 ps again (runs 026 to 029). A buffer on the endpoint's own
+# pin adds its delay for certain (about 13 ps at FF).
+proc insert_delay_buffers {floor setup_room} {
+  set paths [find_timing_paths -path_delay min -slack_max $floor \
+    -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set endpoints {}
+  foreach path $paths {
+    lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set index 0
+  foreach {name slack} $endpoints {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_room} {
+      puts [format "eco: %s kept at %.2f ps of hold for its %.1f ps of setup" $name $slack $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_delay_$index -net_name eco_delay_net_$index
+    puts [format "eco: %s at %.2f ps of hold and %.1f ps of setup, buffer added" $name $slack $setup]
+    incr index
+  }
+  puts "eco: $index delay buffers added"
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   set worst [worst_hold]
   if {$worst >= ($pass == 1 ? $hold_margin : $::env(ECO_HOLD_FLOOR))} {
@@ -359,7 +389,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "eco: pass $pass, hold slack [format %.2f $worst] ps, inserting buffers"
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
+  if {$pass == 1} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
+  } else {
+    insert_delay_buffers $::env(ECO_HOLD_FLOOR) $setup_room
+  }
   detailed_placement
   check_placement -verbose
   foreach net [$block getNets] {

@@ -69,9 +69,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
 # the 2.4 ps that the new route took from one path and the 1 ps by which flat timing read a boundary path
 # below the views in run 026.
 export ECO_HOLD_MARGIN = 5
-# After the reroute a second pass runs where hold is below 2 ps on the views, since flat timing read a path
-# out of tile 3 0.96 ps below them (run 027: +0.38 ps on the views, -0.58 ps flat).
-export ECO_HOLD_FLOOR = 2
+# After the reroute a second pass buffers each endpoint below 3 ps on the views, since flat timing read a
+# path out of tile 3 0.96 ps below them (run 027: +0.38 ps on the views, -0.58 ps flat).
+export ECO_HOLD_FLOOR = 3
 # Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin. The tile's views allow
 # 150 ps at its data pins, and their drivers get the twin above 140 ps.
 export ECO_SLOPE_LIMIT = 300
