@@ -65,14 +65,14 @@ ci: lock model cases formal own-reset bench tile-place tile-check tile-supplies 
 # the top's flow, which saves about an hour.
 signoff:
 	@failed=""; \
-	if $(MAKE) --no-print-directory tile-final tile-views; then \
+	if $(MAKE) --no-print-directory tile-final tile-views tile-export; then \
 		$(MAKE) --no-print-directory signoff-tile-built & tile_signoff=$$!; \
 		$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
 		wait $$tile_signoff || failed="$$failed signoff-tile"; \
 	else \
 		failed="$$failed tile-final"; \
 	fi; \
-	for target in signoff-top own-checks handoff; do \
+	for target in top-export signoff-top own-checks handoff; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \

@@ -236,21 +236,40 @@ top-check: $(TOP_WORK)/done/place
 	openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
 		--odb $(TOP_WORK)/results/3_place.odb --plan $(TOP_WORK)/plan/plan.json --config $(TOP_CONFIG)
 
+# Netlist and parasitics of each level's layout
+# Sign-off writes the same files into its own output folder, which the copies that a release run makes for
+# its [[fault]] entries leave out. The faults' own checks read these instead.
+.PHONY: tile-export top-export
+tile-export: $(TILE_WORK)/export/done
+top-export: $(TOP_WORK)/export/done
+
+$(TILE_WORK)/export/done $(TOP_WORK)/export/done: %/export/done: %/done/final
+	rm -rf $*/export && mkdir -p $*/export
+	FLOW_HOME=$(FLOW_HOME) OWN_DATABASE=$*/results/6_final.odb OWN_EXPORT=$*/export \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/scripts/own/export_layout.tcl > $*/export/export.log 2>&1 \
+		|| { tail -3 $*/export/export.log; echo "FAIL export of $*"; exit 1; }
+	touch $@
+
 # Sign-off of each level, the tile first
 .PHONY: signoff-tile signoff-top
 
+# Release bars once nothing is pending
+# With an empty pending list, sign-off runs every check with the release bars and plants each [[fault]] marked
+# for release, so the run also shows each own check failing on its bad input.
+SIGNOFF_RELEASE := $(if $(strip $(shell cat $(FLOW_ROOT)/signoff/pending 2>/dev/null)),,--release)
+
 signoff-tile: tile-final tile-views
-	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
 
 # Sign-off of the tile as built, with no stage checked first
 # make signoff runs it beside the top's flow, and a second make checking the tile's stamps at the same time
 # would race the first one on their files.
 .PHONY: signoff-tile-built
 signoff-tile-built:
-	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_tile.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/flow_tile/signoff_full
 
 signoff-top: top-final
-	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_top.toml -j $(SIGNOFF_JOBS) --out build/flow_top/signoff_full
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/tvsr_top.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out build/flow_top/signoff_full
 
 # Hand-off views
 # GDS, LEF, netlist, parasitics and constraints of both levels, and the tile's Liberty view of each corner,

@@ -55,8 +55,8 @@ reason = "the configuration bus carries 16 bits, and no tile register is wider t
 # Own checks seen to fail, in release runs
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/cases/faults/plant.py cut-scan build/flow_tile/signoff_full/layout/final.v"
-command = "make own-scan-tile"
+build = "python3 tests/cases/faults/plant.py cut-scan build/flow_tile/export/layout/final.v"
+command = "make own-scan-tile OWN_TILE_LAYOUT=build/flow_tile/export"
 says = "FAIL scan"
-needs = ["build/flow_tile/signoff_full/layout/final.v"]
+needs = ["build/flow_tile/export/layout/final.v"]
 release = true

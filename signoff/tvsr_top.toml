@@ -79,39 +79,39 @@ release = true
 
 [[fault]]
 name = "top_scan_chain_cut"
-build = "python3 tests/cases/faults/plant.py cut-scan build/flow_top/signoff_full/layout/final.v"
-command = "make own-scan-top"
+build = "python3 tests/cases/faults/plant.py cut-scan build/flow_top/export/layout/final.v"
+command = "make own-scan-top OWN_TILE_LAYOUT=build/flow_tile/export OWN_TOP_LAYOUT=build/flow_top/export"
 says = "FAIL scan"
-needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v"]
+needs = ["build/flow_tile/export/layout/final.v", "build/flow_top/export/layout/final.v"]
 release = true
 
 [[fault]]
 name = "tile_clock_cut"
-build = "python3 tests/cases/faults/plant.py cut-tile-clock build/flow_top/signoff_full/layout/final.v"
-command = "make own-clock-tree"
+build = "python3 tests/cases/faults/plant.py cut-tile-clock build/flow_top/export/layout/final.v"
+command = "make own-clock-tree OWN_TILE_LAYOUT=build/flow_tile/export OWN_TOP_LAYOUT=build/flow_top/export"
 says = "FAIL clock tree"
-needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v",
-  "build/flow_tile/signoff_full/parasitics/SS.spef", "build/flow_tile/signoff_full/parasitics/FF.spef",
-  "build/flow_top/signoff_full/parasitics/SS.spef", "build/flow_top/signoff_full/parasitics/FF.spef"]
+needs = ["build/flow_tile/export/layout/final.v", "build/flow_top/export/layout/final.v",
+  "build/flow_tile/export/parasitics/SS.spef", "build/flow_tile/export/parasitics/FF.spef",
+  "build/flow_top/export/parasitics/SS.spef", "build/flow_top/export/parasitics/FF.spef"]
 release = true
 
 [[fault]]
 name = "core_period_halved"
 build = "python3 tests/cases/faults/plant.py halve-period constraints/tvsr_top.sdc"
-command = "make own-flat-timing"
+command = "make own-flat-timing OWN_TILE_LAYOUT=build/flow_tile/export OWN_TOP_LAYOUT=build/flow_top/export"
 says = "FAIL flat timing"
-needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v",
-  "build/flow_tile/signoff_full/parasitics/SS.spef", "build/flow_tile/signoff_full/parasitics/FF.spef",
-  "build/flow_top/signoff_full/parasitics/SS.spef", "build/flow_top/signoff_full/parasitics/FF.spef",
+needs = ["build/flow_tile/export/layout/final.v", "build/flow_top/export/layout/final.v",
+  "build/flow_tile/export/parasitics/SS.spef", "build/flow_tile/export/parasitics/FF.spef",
+  "build/flow_top/export/parasitics/SS.spef", "build/flow_top/export/parasitics/FF.spef",
   "build/flow_tile/views/tvsr_tile_slow.lib", "build/flow_tile/views/tvsr_tile_fast.lib"]
 release = true
 
 [[fault]]
 name = "all_cells_slvt"
-build = "python3 tests/cases/faults/plant.py all-slvt build/flow_top/signoff_full/layout/final.v"
-command = "make own-threshold"
+build = "python3 tests/cases/faults/plant.py all-slvt build/flow_top/export/layout/final.v"
+command = "make own-threshold OWN_TILE_LAYOUT=build/flow_tile/export OWN_TOP_LAYOUT=build/flow_top/export"
 says = "FAIL threshold share"
-needs = ["build/flow_tile/signoff_full/layout/final.v", "build/flow_top/signoff_full/layout/final.v"]
+needs = ["build/flow_tile/export/layout/final.v", "build/flow_top/export/layout/final.v"]
 release = true
 
 [[fault]]
