@@ -417,6 +417,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router)
      - not recorded
      - not recorded
+   * - `030 <030_top_eco_delay_buffers.rst>`_
+     - top
+     - ECO again on run 027's routed database (commit 6d6ba8e), delay buffers in the second pass, final stage; flat timing (FAIL: run 027's 2 slew limits)
+     - +35.2 (ECO), +24.7 (flat)
+     - 0
+     - +2.89 (ECO), +2.78 (flat)
+     - 1.033
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is
