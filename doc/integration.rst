@@ -173,18 +173,21 @@ Hand-off views
      - ``tvsr_top.v``, with each tile as an instance of ``tvsr_tile``
      - ``tvsr_tile.v``
    * - parasitics
-     - ``tvsr_top.spef``
-     - ``tvsr_tile.spef``
+     - ``tvsr_top_SS.spef``, ``tvsr_top_TT.spef``, ``tvsr_top_FF.spef``
+     - ``tvsr_tile_SS.spef``, ``tvsr_tile_TT.spef``, ``tvsr_tile_FF.spef``
    * - constraints
-     - ``tvsr_top.sdc``
-     - ``tvsr_tile.sdc``
+     - ``tvsr_top_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS, TT and FF
+     - ``tvsr_tile_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS, TT and FF
    * - timing model
      - none
      - ``tvsr_tile_slow.lib``, ``tvsr_tile_typical.lib``, ``tvsr_tile_fast.lib``
 
-The constraints are those that the flow wrote out, with every port budget resolved to a number. The sources in
-``constraints/`` compute the budgets from the registers' mean clock arrival with a procedure of the sign-off
-tool, which you may not have.
+The kit has one set of extraction rules for every corner, so the three parasitics files of a level are the
+same extraction. The sources in ``constraints/`` compute each port budget from the register nearest the mean
+clock arrival at the loaded corner, with a procedure of the sign-off tool that you may not have. ``make
+handoff`` therefore loads each level at each corner alone, with its parasitics, reads the sources in each
+mode and writes the constraints back out (``flow/scripts/handoff_sdc.tcl``), so each file gives every budget
+as a number against a named reference register.
 
 Each tile timing model is measured on the routed tile in a session that loads its corner alone, with the
 tile's extracted wires read back (``flow/scripts/tile_views.tcl``). The script times the tile from zero port

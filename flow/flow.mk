@@ -273,26 +273,43 @@ signoff-top: top-final
 
 # Hand-off views
 # GDS, LEF, netlist, parasitics and constraints of both levels, and the tile's Liberty view of each corner,
-# each written in a session with that corner alone. The constraints are those that the flow wrote out, with
-# every port budget resolved, since the source files compute them with a procedure of the sign-off tool.
+# each written in a session with that corner alone. The kit has one set of extraction rules for every corner,
+# so the parasitics of each corner are the same file. The constraints are written for each mode at each
+# corner with every port budget resolved, since the sources compute the budgets with a procedure of the
+# sign-off tool from the clock arrival at the loaded corner.
 HANDOFF := $(FLOW_ROOT)/build/handoff
 HANDOFF_TILE := $(HANDOFF)/tvsr_tile
 HANDOFF_TOP := $(HANDOFF)/tvsr_top
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+
+# Write one level's constraints of one mode at one corner: level, view corner, kit corner, mode
+define handoff_sdc
+	@echo "handoff: $(1) $(4) constraints at $(3)"
+	@HANDOFF_LIBERTY="$(call own_liberty,$(3)) $(if $(filter top,$(1)),$(OWN_REGISTER_FILE_LIB) $(TILE_WORK)/views/tvsr_tile_$(2).lib)" \
+		HANDOFF_NETLIST=$(FLOW_ROOT)/build/flow_$(1)/export/layout/final.v HANDOFF_DESIGN=tvsr_$(1) \
+		HANDOFF_SPEF=$(FLOW_ROOT)/build/flow_$(1)/export/parasitics/SS.spef HANDOFF_MODE=$(4) \
+		HANDOFF_SDC=$(FLOW_ROOT)/constraints/tvsr_$(1).sdc HANDOFF_OUT=$(HANDOFF)/tvsr_$(1)/tvsr_$(1)_$(4)_$(3).sdc \
+		sta -no_splash -exit $(SCRIPTS)/handoff_sdc.tcl > $(HANDOFF)/logs/tvsr_$(1)_$(4)_$(3).log 2>&1 \
+		|| { tail -3 $(HANDOFF)/logs/tvsr_$(1)_$(4)_$(3).log; echo "FAIL handoff: $(1) $(4) constraints at $(3)"; exit 1; }
+
+endef
 
 .PHONY: handoff
-handoff: tile-views top-final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
+handoff: tile-views top-final tile-export top-export
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF)/logs
 	cp $(TILE_WORK)/results/6_final.gds $(HANDOFF_TILE)/tvsr_tile.gds
 	cp $(TILE_WORK)/views/tvsr_tile.lef $(HANDOFF_TILE)/tvsr_tile.lef
 	for corner in slow typical fast; do cp $(TILE_WORK)/views/tvsr_tile_$$corner.lib $(HANDOFF_TILE)/; done
 	cp $(TILE_WORK)/results/6_final.v $(HANDOFF_TILE)/tvsr_tile.v
-	cp $(TILE_WORK)/results/6_final.spef $(HANDOFF_TILE)/tvsr_tile.spef
-	cp $(TILE_WORK)/results/6_final.sdc $(HANDOFF_TILE)/tvsr_tile.sdc
 	cp $(TOP_WORK)/results/6_final.gds $(HANDOFF_TOP)/tvsr_top.gds
 	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/top_abstract.tcl \
 		ABSTRACT_OUT=$(HANDOFF_TOP)/tvsr_top.lef RUN_LOG_NAME_STEM=handoff_abstract
 	cp $(TOP_WORK)/results/6_final.v $(HANDOFF_TOP)/tvsr_top.v
-	cp $(TOP_WORK)/results/6_final.spef $(HANDOFF_TOP)/tvsr_top.spef
-	cp $(TOP_WORK)/results/6_final.sdc $(HANDOFF_TOP)/tvsr_top.sdc
+	for corner in SS TT FF; do \
+		cp $(TILE_WORK)/export/parasitics/SS.spef $(HANDOFF_TILE)/tvsr_tile_$$corner.spef; \
+		cp $(TOP_WORK)/export/parasitics/SS.spef $(HANDOFF_TOP)/tvsr_top_$$corner.spef; \
+	done
+	$(foreach level,tile top,$(foreach pair,$(HANDOFF_CORNERS),$(foreach mode,func shift,\
+		$(call handoff_sdc,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))))
 	cd $(HANDOFF) && for file in tvsr_tile/* tvsr_top/*; do test -s $$file || { echo "FAIL handoff: $$file is empty"; exit 1; }; done
 	@echo "handoff: views of both levels in $(HANDOFF)"
