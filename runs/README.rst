@@ -428,6 +428,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router)
      - not recorded
      - not recorded
+   * - `031 <031_release_make_signoff.rst>`_
+     - tile
+     - ``make signoff`` from a clean checkout, whole sign-off run with ``--release`` (PASS)
+     - +13.3
+     - 0
+     - +10.4
+     - 0.811
+     - 0
+     - 0 (router), deck: stock rules only
+     - 26,631
+     - 3,636
+   * - `031 <031_release_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run with ``--release`` (FAIL: IR drop 2.16% on VSS against 2%; DRC deck and faults not ended)
+     - +48.9
+     - 0
+     - +3.4
+     - 1.033
+     - 0
+     - 0 (router), 0 in sign-off's routing check; deck not ended
+     - 43,029
+     - 7,713
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

@@ -6,50 +6,55 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-The design is not signed off. Run 027 is `make signoff` from a fresh clone of commit f7f6c45 with an empty
-build folder, at 8 threads. The tile gives SIGNOFF PASS. The top closes the three misses of run 026 (hold at FF,
-clock slew at TT and one M3 spacing marker) and fails sign-off on two new ones that its routed ECO made: setup
-misses by 8.3 ps on the input stream, and two APB buffers behind one port buffer see 363 ps of slew at SS
-against 320 ps. The project's flat timing check also fails, on those two and on a hold miss of 0.58 ps out of
-tile 3. Every boundary path agrees with the tile views within 4.0 ps. Record 027 gives the causes, and commits
-f632552, e8be36f and 1fffac2 hold the fixes, which no complete run has yet built.
+![Top level after routing and the ECO, run 031](runs/tvsr_top_layout.png)
 
-![Top level after routing and the ECO, run 027](runs/tvsr_top_layout.png)
-
-The picture shows the routed top of run 027: the eight tiles in two columns, the estimate-buffer macros along
+The picture shows the routed top of run 031: the eight tiles in two columns, the estimate-buffer macros along
 the field's edges, the input buffer and feeder at the south, and the network's delay lines running up the
 middle to the tiles that they feed.
+
+## Release 1.0
+
+Release 1.0 is commit e972254, the commit of run 031, a `make signoff` from a clean checkout at 8 threads with
+the release bars. The hand-off views come from `make handoff` of commit 16e30fc on run 031's build, which writes
+the constraints of each mode at each corner. The design is not signed off on one item: the top's static IR drop
+on VSS is 2.16% against its 2% share of the 3% a rail (tile and top together 2.35%), so the top's sign-off ends
+in SIGNOFF FAIL and the release bars could not be applied to it. Every other check of the top that finished in
+run 031 passed (setup +48.9 ps at SS, hold +3.4 ps at FF, slew, clock and port checks, LVS, routing), the tile
+gives SIGNOFF PASS with `--release`, its fault included, and every own check passes. Record 031 gives the
+details, including the disk that filled during the first sign-off of the top and the checks that had not ended
+when the release was made.
 
 ## Targets and results
 
 Top-level figures rest on the tile's timing views and on the macro's typical-only model, so `signoff` marks
-paths through the macros as estimates.
+paths through the macros as estimates. Every figure comes from run 031 (commit e972254).
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.3 ps; top -8.3 ps on 12 input stream paths, made by the ECO (open) | 027 |
-| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +10.4 ps; top +0.38 ps (sign-off, on the tile's measured views) | 027 |
-| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | 027 |
-| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's constrained check passes; port skew 30.8 ps against 50 ps | 027 |
-| Insertion delay from the corner, skew | 600 ps, 100 ps | 534.0 ps; spread 87.6 ps at SS, 58.3 ps at FF (flat) | 027, own-clock-tree |
-| Clock slew at clock pins | sign-off's 60 ps | every clock pin within 60 ps at TT; tile clock pins 20.5 to 22.9 ps at SS | 027 |
-| SLVT share of cells | 28% | tile 23.9%, top 18.6%, whole design 23.0% | 027, own-threshold |
-| Tile utilization | 58% final | 57.4% after routing | 027, own-floorplan |
-| Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check passes) | 027 |
-| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um, 1.541:1) | 027, own-floorplan |
-| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.19%; top 1.72% | 027 |
-| Top on tile models against flat timing | 10 ps | within 4.0 ps on every boundary path at SS and FF; flat timing fails on sign-off's setup and slew misses and on a hold miss of 0.58 ps out of tile 3 (open) | 027, own-flat-timing |
-| 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | bench |
-| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; top lines 99.2%, branches 99.5%; tile 100% and 100%; mutant checks pass | 027 |
-| Gate simulation | every run on both netlists | top 24 of 24 items | 027 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass the deck and LVS (the top's 150,213 markers lie in rules that stock blocks also break); sign-off's routing check finds no marker | 027 |
-| Scan shift | every chain of the final netlists | 2 tile chains and 17 top chains, 38,652 flops, none unchained | 027, own-scan-tile, own-scan-top |
-| Four-state reset | no control output unknown | passes, in CI and in run 027 | own-reset |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.3 ps; top +48.9 ps (sign-off); flat +43.3 ps | sign-off, own-flat-timing |
+| Hold, at FF as well | 0 ps, and the macros' 50 ps | tile +10.4 ps; top +3.4 ps (sign-off); flat +2.07 ps | sign-off, own-flat-timing |
+| Setup and hold uncertainty | 30 and 10 ps core, 150 ps APB | in the constraints; sign-off's sdc check passes | sign-off |
+| Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's port and constrained checks pass | sign-off |
+| Insertion delay from the corner, skew | 600 ps, 100 ps | 543.4 ps; spread 87.3 ps at SS, 71.4 ps at FF (flat) | own-clock-tree |
+| Clock slew at clock pins | sign-off's 60 ps | every clock pin within 60 ps (sign-off's clocks check); tile clock pins 20.5 to 22.9 ps at SS | sign-off |
+| SLVT share of cells | 28% | tile 23.9%, top 18.2%, whole design 22.9% | own-threshold |
+| Tile utilization | 58% final | 57.4% after routing | own-floorplan |
+| Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check) | sign-off |
+| Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um, 1.541:1) | own-floorplan |
+| Static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.19%; top 2.16% on VSS, 1.99% on VDD (open) | sign-off |
+| Top on tile models against flat timing | 10 ps | within 4.61 ps on every boundary path at SS and FF; flat timing breaks no slew or capacitance limit | own-flat-timing |
+| 8K60 frame | 14.8 M cycles | 14,657,944 cycles (`FIGURE frame_cycles`, workload run) | sign-off's bench |
+| Bench, coverage, mutants | every run passes, 90% lines and branches | 16 of 16 items at the top and 9 of 9 at the tile; tile lines and branches 100%; mutant checks pass at both levels | sign-off |
+| Gate simulation | every run on both netlists | top 24 of 24 items | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass LVS and sign-off's routing check; the tile passes the deck; the top's deck had not ended at the release | sign-off |
+| Scan shift | every chain of the final netlists | 2 tile chains of 1,622 flops; 17 top chains, 38,652 flops, none unchained | own-scan-tile, own-scan-top |
+| Four-state reset | no control output unknown | passes | own-reset |
 
 ## Size
 
-The first synthesis gives about 24,600 cells a tile (3,280 flops, 26,625 placed in the routed tile) and
-32,800 of the top's own, about 230,000 in all against the planned 206,000. `ITERATIONS` stays at 8, because
+Synthesis gives 24,596 cells a tile (3,280 flops) and about 33,000 of the top's own, about 230,000 in all
+against the planned 206,000. After routing, run 031 holds 26,631 cells in each tile and 43,029 in the top,
+256,077 in all (own-threshold's count, tap and end cells left out). `ITERATIONS` stays at 8, because
 the requirements fix eight tiles and 18 macros, and seven iterations would drop a tile and two macros. The top's
 own logic is the main excess over the plan: the feeder's exact filters take about 7,300 cells and the two
 418-bit copies of the configuration about 5,400.
@@ -65,23 +70,15 @@ report, a review or a failing test.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Setup at SS misses by 8.3 ps on 12 paths from `s_axis_tvalid` into the unpacker (run 027). The routed ECO
-  read the input budgets from a register 10 ps before the slow corner's mean, where sign-off takes the mean,
-  and swapped two cells of those paths to RVT against slack that it read through nets without parasitics.
-  The ECO now moves the maximum budgets by that offset (commit f632552), which alone still left -8.3 ps on
-  run 027's database (run 028), and gives back the swaps that break setup (commit e8be36f), after which the
-  ECO read +26.6 ps on that database (run 029, not signed off).
-- Two APB buffers behind the port buffer of `pwdata[3]` see 363 ps of slew at SS against 320 ps, at the end of
-  130 um of wire from a BUFx2 (run 027), and 339.8 ps with its SLVT twin (run 028). The input port buffers
-  are now BUFx4f (commit 1fffac2).
-- Flat timing misses hold by 0.58 ps at FF from tile 3's `wr_even[1]` to tile 4's estimate buffer, where the
-  views give +0.38 ps (run 027). The ECO's reroute takes about 5 ps from that path each time. A second ECO
-  pass below 2 ps (commit e8be36f) buffered it to +5.0 ps and the reroute left +0.41 ps again (run 029), so
-  the cause on the routed net is still to be found. Every boundary path agrees with the views within 4.0 ps.
-- The top's figures in `runs/signoff.csv` are still run 021's. They are to be recorded from the first top that
-  passes. The tile's figures come from run 026, and run 027's tile matched them.
-- No clean `make signoff` of one commit has yet passed everything. The fixes above have not yet been built in
-  a complete run.
+- The top's static IR drop on VSS is 2.16% at `clkbuf_4_4_0_clk_regs` against the top's 2% share (run 031).
+  Run 027 read 1.72% with the same floorplan, grid, bump points, workload and clock buffer, and the top's own
+  cells draw the same power in both runs, so the cause lies in the grid's connection near that buffer. It is
+  not yet found, and no fix has been tried. With the tile's 0.19% the rail drops 2.35% against 3%.
+- The top's sign-off of run 031 had not ended its DRC deck and the planted faults when this release was made,
+  so the top's faults have been seen failing only by hand (on run 026's layout), not in a release run. The
+  tile's fault failed as planned in run 031's release run.
+- `runs/signoff.csv` holds run 031's top figures for setup, hold, power and area (recorded with `--record
+  --only`), and run 021's wire length, since the routing check was not recorded again.
 
 ## Using the repository
 
@@ -95,20 +92,23 @@ It runs the lock comparison, the reference model's self-test, the vector check, 
 proof, the four-state reset simulation, `signoff`'s lock, design, bench, coverage and mutant checks at both
 levels, the tile's flow through placement with the floorplan and supply checks, and `signoff --early` at both
 levels. The top's early check reads views of the placed tile, since the top's synthesis takes the tile as a
-black box. A clean clone took 11 to 15 min.
+black box. A clean clone took 11 to 20 min.
 
 `make signoff` builds every level from the checkout to GDS, including the top's hold and slope ECO on its
 routed database, runs `signoff` at each level and the project's own checks (`make own-checks`), and writes the
-hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and the flow's written SDC of both levels, and the
-tile's Liberty view of each corner) into `build/handoff`. The tile's sign-off runs beside the top's flow. From
-a clean checkout run 027 took 3 h 50 min at 8 threads, with other runs beside it for part of the time.
+hand-off views into `build/handoff` (`make handoff`: GDS, LEF and netlist of both levels, parasitics at SS, TT
+and FF, constraints of `func` and `shift` at each corner with every port budget resolved, and the tile's
+Liberty view of each corner). The tile's sign-off runs beside the top's flow. With `signoff/pending` empty,
+`signoff` runs with `--release`, which also plants each of the faults below and checks that its own check
+fails. Before the top's sign-off, `make top-export` and `make tile-export` write each level's netlist and
+parasitics into `build/flow_*/export`, which the faults damage. From a clean checkout run 031 took 3 h 38 min
+to the top's final database at 8 threads, and about an hour more for the top's sign-off.
 `doc/integration.rst` describes the hand-off views. `make help` lists the other targets.
 
 Each of the project's own checks has a bad input that makes it fail, kept in `tests/cases/faults` and listed
-as a `[[fault]]` in the sign-off configurations. `signoff run --release` plants each in a copy of the project
-and checks that the own check fails on it. Each fault was planted by hand on run 026's layout and made its
-check fail, and the clock tree check was corrected on the way, since it first passed with a tile's clock pin
-cut. No release run has been made yet.
+as a `[[fault]]` in the sign-off configurations: a scan chain cut in each level's netlist, a tile's clock pin
+cut, the core period halved in the constraints, every cell made SLVT, a tile moved to widen a channel, and
+the reset taken off the output framing registers.
 
 | Folder | Contents |
 |---|---|
