@@ -441,13 +441,13 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 3,636
    * - `031 <031_release_make_signoff.rst>`_
      - top
-     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run with ``--release`` (FAIL: IR drop 2.16% on VSS against 2%; DRC deck and faults not ended)
+     - ``make signoff`` from a clean checkout, ECO, GDS, whole sign-off run with ``--release`` (FAIL: IR drop 2.16% on VSS against 2%; faults not ended)
      - +48.9
      - 0
      - +3.4
      - 1.033
      - 0
-     - 0 (router), 0 in sign-off's routing check; deck not ended
+     - 0 (router), 0 in sign-off's routing check; deck: stock rules only
      - 43,029
      - 7,713
 
