@@ -186,10 +186,22 @@ $(TOP_WORK)/done/place: $(TOP_WORK)/stamps/place $(TOP_WORK)/done/floorplan
 	@touch $@
 
 $(TOP_WORK)/stamps/cts: flow-stamps-force $(TOP_WORK)/stamps/place
-	$(call stamp,$@,$(TOP_WORK)/stamps/place $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl top_pre_cts.tcl top_post_cts.tcl),$(call settings_before,$(TOP_SETTINGS),Routing))
+	$(call stamp,$@,$(TOP_WORK)/stamps/place $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl top_pre_cts.tcl top_post_cts.tcl clock_budget.tcl cts_liberty.py),$(call settings_before,$(TOP_SETTINGS),Routing))
+
+# Views that the tree builder balances
+# The tile's copies state the midpoint of its flops' insertion delays, and the register file's the lead.
+CTS_LIBS := $(TOP_WORK)/lib/cts
+REGISTER_FILE_LEAD = $(shell awk '$$2 == "REGISTER_FILE_LEAD" {print $$4}' $(TOP_CONFIG))
 
 $(TOP_WORK)/done/cts: $(TOP_WORK)/stamps/cts $(TOP_WORK)/done/place
-	$(call orfs,top,$(TOP_WORK)) do-cts
+	rm -rf $(CTS_LIBS) && mkdir -p $(CTS_LIBS)
+	$(PYTHON_EXE) $(SCRIPTS)/cts_liberty.py $(REGISTER_FILE_POWER_LIB) $(CTS_LIBS)/fakeregfile_128x64.lib \
+		--pins rclk,wclk --insertion $(REGISTER_FILE_LEAD)
+	for corner in slow fast typical; do \
+		$(PYTHON_EXE) $(SCRIPTS)/cts_liberty.py $(TILE_WORK)/views/tvsr_tile_$$corner.lib \
+			$(CTS_LIBS)/tvsr_tile_$$corner.lib --pins clk --midpoint || exit 1; \
+	done
+	$(call orfs,top,$(TOP_WORK)) do-cts REGISTER_FILE_LIB=$(CTS_LIBS)/fakeregfile_128x64.lib TILE_LIB_DIR=$(CTS_LIBS)
 	@touch $@
 
 $(TOP_WORK)/stamps/route: flow-stamps-force $(TOP_WORK)/stamps/cts

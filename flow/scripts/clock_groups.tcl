@@ -25,8 +25,8 @@ source /opt/signoff/sdc.tcl
 sta::worst_slack_cmd max
 
 # Find the branch of a clock pin
-# Walking up through buffers and inverters, a branch is named by the first clock gate or register file
-# buffer that it meets, and the ungated register tree by the clock port.
+# Walking up through buffers and inverters, a branch is named by the first clock gate that it meets, and the
+# ungated register tree by the clock port.
 set block [ord::get_db_block]
 proc branch_of {iterm} {
   set net [$iterm getNet]
@@ -39,9 +39,6 @@ proc branch_of {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       return [$inst getName]
-    }
-    if {[string match register_file_clkbuf* [$inst getName]]} {
-      return register_files
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return "$master [$inst getName]"

@@ -117,13 +117,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
 puts [format "eco: latest clock arrival %.1f ps at the slow corner" $latest]
 
 # Slow the clock buffers of the register files that arrive too far ahead at the slow corner
-# The tree sets the register files' lead at FF, and it grows at SS, where the earliest came 117 ps ahead of
-# the latest tile flop in run 020 against a spread of 100 ps. The RVT twins of a register file's two clock
-# buffers add about 20 ps at SS and 7 ps at FF and keep every wire. The views place the latest tile flop 12 ps
-# earlier than flat timing does (536.0 against 547.8 ps in run 020), so the margin of 20 ps covers that. A register
-# file is slowed only where its inputs keep 5 ps of hold at FF, and the hold repair below mends the rest.
-set spread_limit 100.0
-set spread_margin 20.0
+# The clock tree stage places the register files 45 ps ahead of the flops' middle at SS, which leaves them
+# about 70 ps ahead of the latest flop, inside the spread budget of 90 ps (specification, clock tree and
+# power). A register file more than 80 ps ahead has the buffers that clock it alone swapped to their RVT twins,
+# which add up to 20 ps at SS and 7 ps at FF and keep every wire. The margin of 10 ps covers the views, which
+# placed the latest tile flop a few ps early against flat timing. A register file is slowed only where its
+# inputs keep 5 ps of hold at FF, and the hold repair below mends the rest.
+set spread_limit 90.0
+set spread_margin 10.0
 set slowed 0
 foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
   set name [get_full_name $macro]
@@ -138,11 +139,27 @@ foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
     continue
   }
   set buffers {}
-  set net [[[sta::sta_to_db_inst $macro] findITerm wclk] getNet]
+  set db_macro [sta::sta_to_db_inst $macro]
+  set net [[$db_macro findITerm wclk] getNet]
   foreach step {1 2} {
+    set others 0
+    foreach load [$net getITerms] {
+      set output [[$load getInst] getFirstOutput]
+      if {![$load isOutputSignal] && [$load getInst] ne $db_macro && [lindex $buffers end] ne [$load getInst]
+          && !($output ne "NULL" && [$output getNet] eq "NULL")} {
+        incr others
+      }
+    }
+    if {$others > 0} {
+      break
+    }
     set driver [[$net getFirstOutput] getInst]
     lappend buffers $driver
     set net [[$driver findITerm A] getNet]
+  }
+  if {$buffers eq {}} {
+    puts [format "eco: %s clocked at %.1f ps shares its clock buffer, kept" $name $arrival]
+    continue
   }
   foreach buffer $buffers {
     set master [[$buffer getMaster] getName]

@@ -1,93 +1,266 @@
-# Register file clocks on the register tree
+# Top clock tree after the builder
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 source /opt/signoff/sdc.tcl
+source $::env(FLOW_DIR)/scripts/clock_budget.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the branch of a clock pin
-# Walking up through buffers, a branch is named by the first clock gate that it meets, and the ungated
-# register tree by the clock port.
-proc clock_branch {iterm} {
+# Report the tree as the builder left it
+report_clock_budget built
+
+# Trim the balance of the built tree
+# The builder balances every branch with whole delay buffers (about 27 ps at SS) by its own estimate, and
+# ended up to 40 ps off at SS (record 033). Each unit of the tree, which is a tile, a register file, a gated
+# tree or the ungated register tree, is moved toward its target on the chain of buffers that clocks it alone.
+# A unit is moved by at most one delay buffer taken off or put on and three buffers swapped to another
+# threshold voltage, and every change is logged.
+set ::lead $::env(REGISTER_FILE_LEAD)
+lassign [tile_tree slow] tile_earliest tile_latest
+set ::tile_middle [expr {1.05 * ($tile_earliest + $tile_latest) / 2}]
+set ::delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+# Late arrival at the slow corner of a pin, in ps
+proc slow_arrival {pin} {
+  set times [late_arrivals $pin]
+  if {![dict exists $times slow]} {
+    error "cts: no arrival of clk at [get_full_name $pin] at the slow corner"
+  }
+  return [dict get $times slow]
+}
+
+# Units of the tree: name, the pin where its private chain ends, and how its arrival is read
+proc tree_units {} {
+  set block [ord::get_db_block]
+  set units {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "tvsr_tile"} {
+      lappend units [list $name [$inst findITerm clk] tile]
+    } elseif {$master eq "fakeregfile_128x64"} {
+      lappend units [list $name [$inst findITerm wclk] register_file]
+    } elseif {[string match ICG* $master]} {
+      lappend units [list $name [$inst findITerm CLK] gated]
+    }
+  }
+  lappend units [list ungated [[$block findInst clkbuf_regs_0_clk] findITerm A] ungated]
+  return $units
+}
+
+# Registers behind a clock pin, through buffers and clock gates
+proc registers_behind {iterm} {
+  set found {}
+  set inst [$iterm getInst]
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend found $load
+    } else {
+      lappend found {*}[registers_behind $load]
+    }
+  }
+  return $found
+}
+
+# Arrival that a unit is trimmed on, at SS: a tile's pin plus the middle of its tree, a register file's pin
+# plus its lead, and the middle of a tree's registers
+proc unit_arrival {unit} {
+  lassign $unit name iterm kind
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  switch $kind {
+    tile {
+      return [expr {[slow_arrival $pin] + $::tile_middle}]
+    }
+    register_file {
+      return [expr {[slow_arrival $pin] + $::lead}]
+    }
+    default {
+      set times {}
+      foreach register [registers_behind $iterm] {
+        set register_pin [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]]
+        lappend times [slow_arrival $register_pin]
+      }
+      return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    }
+  }
+}
+
+# Buffers that clock a unit alone, from the sink upward
+# The tree builder's dummy loads, whose outputs drive nothing, do not count as other loads.
+proc private_chain {iterm} {
+  set chain {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ungated
+      break
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return gated
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
     }
-    if {![string match BUF* $master]} {
-      return other
+    set loads 0
+    foreach load [$net getITerms] {
+      set output [[$load getInst] getFirstOutput]
+      set dummy [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+      if {![$load isOutputSignal] && [$load getInst] ne [$iterm getInst] && !$dummy} {
+        incr loads
+      }
     }
-    set net [[$inst findITerm A] getNet]
+    if {$loads > 0} {
+      break
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
   }
-  return ungated
+  return $chain
 }
 
-# Latest arrival of the ungated and the gated registers at the slow corner
-proc latest_arrivals {} {
-  sta::worst_slack_cmd max
-  set latest [dict create ungated 0.0 gated 0.0 other 0.0]
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || $master eq "tvsr_tile"} {
-      continue
+# Take a buffer out of its chain
+proc remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach load [$output getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
     }
-    set branch [clock_branch [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times clk slow]} {
-      continue
-    }
-    set time [sta::time_sta_ui [dict get $times clk slow]]
-    dict set latest $branch [expr {max([dict get $latest $branch], $time)}]
   }
-  return $latest
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
-# Trim the delay buffers ahead of the ungated register tree
-# The tree builder delays the ungated tree to match the tiles' flops by its own estimate, which came out
-# about 100 ps late at the slow corner (run 017). Delay buffers are taken off its root while its latest
-# register is later than the latest gated one.
-set ungated_root [[[$block findNet clk_regs] getFirstOutput] getInst]
-while 1 {
-  set latest [latest_arrivals]
-  puts [format "cts: latest ungated register at %.1f ps, gated at %.1f ps at the slow corner" \
-    [dict get $latest ungated] [dict get $latest gated]]
-  set input [$ungated_root findITerm A]
-  set delay_net [$input getNet]
-  set delay_buffer [[$delay_net getFirstOutput] getInst]
-  if {![string match delaybuf* [$delay_buffer getName]] || [dict get $latest ungated] <= [dict get $latest gated]} {
-    break
-  }
-  puts "cts: [$delay_buffer getName] taken off the ungated register tree"
-  set upstream [[$delay_buffer findITerm A] getNet]
-  $input disconnect
-  $input connect $upstream
-  odb::dbInst_destroy $delay_buffer
-  odb::dbNet_destroy $delay_net
+# Put a delay buffer ahead of a pin, beside the pin's instance
+proc insert_buffer {iterm name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $::delay_master $name]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block "${name}_net"]
+  $buffer_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  return $buffer
+}
+
+# Move every unit toward the middle of all units, three times
+set units [tree_units]
+set changes 0
+for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach unit $units {
+    dict set arrivals [lindex $unit 0] [unit_arrival $unit]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  puts [format "cts: trim round %d, units from %.1f to %.1f ps at SS, target %.1f ps" $round \
+    [lindex $sorted 0] [lindex $sorted end] $target]
+  foreach unit $units {
+    lassign $unit name iterm kind
+    set error [expr {[dict get $arrivals $name] - $target}]
+    set chain [private_chain $iterm]
+    foreach count {taken put swapped} {
+      if {![info exists moves($name,$count)]} {
+        set moves($name,$count) 0
+      }
+    }
+    set change ""
+    if {$error > 14.0 && $moves($name,taken) + $moves($name,put) == 0} {
+      foreach inst $chain {
+        if {[string match *delaybuf* [$inst getName]]} {
+          set change "[$inst getName] taken off"
+          remove_buffer $inst
+          incr moves($name,taken)
+          break
+        }
+      }
+    } elseif {$error < -14.0 && $moves($name,taken) + $moves($name,put) == 0} {
+      set top [expr {$chain eq {} ? $iterm : [[lindex $chain end] findITerm A]}]
+      set buffer [insert_buffer $top "trim_delaybuf_$changes"]
+      set change "[$buffer getName] put on"
+      incr moves($name,put)
+    }
+    if {$change eq "" && abs($error) > 4.0 && $moves($name,swapped) < 3} {
+      set flavor [expr {$error > 0 ? "SL" : "R"}]
+      foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$flavor" twin] && [get_lib_cells -quiet */$twin] ne ""} {
+          replace_cell [get_cells [$inst getName]] $twin
+          set change "[$inst getName] made $twin"
+          incr moves($name,swapped)
+          break
+        }
+      }
+    }
+    if {$change ne ""} {
+      puts [format "cts: trim %s at %+.1f ps, %s" $name $error $change]
+      incr changes
+    }
+  }
 }
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set spread {}
+foreach unit $units {
+  dict lappend spread [lindex $unit 2] [unit_arrival $unit]
+}
+dict for {kind times} $spread {
+  puts [format "cts: trimmed %-14s %3d units from %.1f to %.1f ps at SS" $kind [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts "cts: $changes trim changes"
 
-# Clock lead of the register files at the fast corner
-# The register files need 50 ps of hold on every input, and 10 ps of uncertainty comes on top. An RVT
-# driver gives about 40 ps of clock-to-output at the fast corner, so a lead of 30 ps there covers the hold
-# with about 10 ps in hand and leaves the rest to hold buffers. The lead grows by half at the slow corner,
-# where 40 ps made the register files the earliest sinks and widened the spread to 97 ps (record 019).
-set lead 30.0
-set ::buffer_delay 15.0
-set ::reach [ord::microns_to_dbu 200.0]
+# Trim the leaves of the ungated register tree
+# The tree's upper levels leave its leaves about 60 ps apart at SS (record 033). A leaf more than 12 ps
+# early against the middle of the tree is made RVT, which adds about 8 ps at SS, and one more than 12 ps late
+# is made SLVT.
+set ungated_registers {}
+foreach register [registers_behind [[$block findInst clkbuf_regs_0_clk] findITerm A]] {
+  set leaf [[[$register getNet] getFirstOutput] getInst]
+  set pin [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]]
+  dict lappend ungated_registers [$leaf getName] [slow_arrival $pin]
+}
+set all_times [concat {*}[dict values $ungated_registers]]
+set middle [expr {([tcl::mathfunc::min {*}$all_times] + [tcl::mathfunc::max {*}$all_times]) / 2}]
+set leaves_trimmed 0
+dict for {name times} $ungated_registers {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set flavor [expr {$mean < $middle - 12.0 ? "R" : ($mean > $middle + 12.0 ? "SL" : "")}]
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$flavor eq "" || ![regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$flavor" twin]} {
+    continue
+  }
+  replace_cell [get_cells $name] $twin
+  puts [format "cts: trim leaf %s at %+.1f ps, made %s" $name [expr {$mean - $middle}] $twin]
+  incr leaves_trimmed
+}
+estimate_parasitics -placement
+puts "cts: $leaves_trimmed leaves of the ungated tree trimmed"
+report_clock_budget trimmed
 
 # Make the drivers of register file inputs RVT
 set macro_inputs {}
-dict for {name clocks} $::register_file_clocks {
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     if {[get_property $pin name] ni {rclk wclk}} {
       lappend macro_inputs $pin
     }
@@ -106,216 +279,6 @@ foreach start [get_fanin -to $macro_inputs -startpoints_only -flat] {
   }
 }
 puts "cts: $swapped register file drivers made RVT"
-
-# Nets of the free register tree
-# A tap is a tree buffer that the clock port reaches through buffers alone, so no clock gate is behind it,
-# and whose loads are flops, buffers of the same kind, and the tree's dummy loads.
-estimate_parasitics -placement
-proc register_tree_net {net} {
-  global register_tree_memo
-  set name [$net getName]
-  if {[info exists register_tree_memo($name)]} {
-    return $register_tree_memo($name)
-  }
-  set only_registers 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set output [$inst findITerm Y]
-    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
-      continue
-    }
-    if {[string match BUF* [$master getName]]} {
-      if {![register_tree_net [$output getNet]]} {
-        set only_registers 0
-      }
-    } elseif {![$master isSequential] || [string match ICG* [$master getName]]} {
-      set only_registers 0
-    }
-  }
-  set register_tree_memo($name) $only_registers
-  return $only_registers
-}
-set taps {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    lappend nets $output
-    if {[register_tree_net $output]} {
-      lappend taps $inst
-    }
-  }
-}
-puts "cts: [llength $taps] taps on the register tree"
-
-# Arrival of the core clock at the fast corner, from the signoff constraints' own measure
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
-proc fast_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
-  if {![dict exists $times clk fast]} {
-    return {}
-  }
-  return [sta::time_sta_ui [dict get $times clk fast]]
-}
-sta::worst_slack_cmd max
-set register_mean [mean_clock_arrival clk fast]
-set target [expr {$register_mean - $lead}]
-puts [format "cts: registers at %.1f ps at the fast corner, register file clocks planned at %.1f ps" $register_mean $target]
-
-# Give each register file a clock buffer of its own beside its clock pins, and a launch buffer
-# The launch buffer stands beside the tap that feeds the register file and drives the long wire, so that
-# the tap carries one more input and not up to 200 um of wire. Run 017 hung the wires on the taps, which
-# made the whole ungated tree about 90 ps later at the slow corner.
-set offset [ord::microns_to_dbu 4.0]
-set index 0
-dict for {name clocks} $::register_file_clocks {
-  set macro [$block findInst $name]
-  set pin_box [[$macro findITerm [lindex $clocks 0 0]] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set box [$macro getBBox]
-  set buffer_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $offset : [$box xMax] + $offset}]
-  set buffer [odb::dbInst_create $block $clock_buffer "register_file_clkbuf_$index"]
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block "register_file_clk_$index"]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm Y] connect $clock_net
-  foreach clock $clocks {
-    [$macro findITerm [lindex $clock 0]] connect $clock_net
-  }
-  set launch [odb::dbInst_create $block $clock_buffer "register_file_launch_$index"]
-  $launch setLocation $buffer_x $pin_y
-  $launch setPlacementStatus PLACED
-  set launch_net [odb::dbNet_create $block "register_file_launch_clk_$index"]
-  $launch_net setSigType CLOCK
-  [$launch findITerm Y] connect $launch_net
-  [$buffer findITerm A] connect $launch_net
-  dict set register_file_buffers $name $launch
-  dict set ::register_file_sites $name [list $buffer_x $pin_y]
-  incr index
-}
-global_connect
-
-# Hang a register file's buffer on a tap of the register tree
-# Taps within reach are tried in the order of their estimated arrival at the macro (tap, wire and buffer),
-# and the first whose measured arrival lands within the tolerance of the plan is kept, else the closest.
-proc hang_register_file {name buffer taps target} {
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  lassign [dict get $::register_file_sites $name] buffer_x buffer_y
-  set ranked {}
-  foreach tap $taps {
-    lassign [$tap getLocation] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    set arrival [fast_arrival [get_pins [$tap getName]/Y]]
-    if {$distance > $::reach || $arrival eq {}} {
-      continue
-    }
-    set estimate [expr {$arrival + 2 * $::buffer_delay + $::wire_delay * [ord::dbu_to_microns $distance]}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $tap]
-  }
-  if {$ranked eq {}} {
-    error "cts: no register tree buffer within reach of $name"
-  }
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-    set tap [lindex $candidate 1]
-    $buffer setLocation {*}[$tap getLocation]
-    $input connect [[$tap findITerm Y] getNet]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set miss [expr {abs([fast_arrival [get_pins $name/rclk]] - $target)}]
-    if {$best eq {} || $miss < [lindex $best 0]} {
-      set best [list $miss $tap]
-    }
-    if {$miss <= $::tolerance} {
-      return
-    }
-    $input disconnect
-  }
-  $buffer setLocation {*}[[lindex $best 1] getLocation]
-  $input connect [[[lindex $best 1] findITerm Y] getNet]
-}
-
-# Hang every register file, then once more those that later taps pushed off the plan
-set ::wire_delay 0.15
-set ::tolerance 8.0
-dict for {name buffer} $register_file_buffers {
-  hang_register_file $name $buffer $taps $target
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-dict for {name buffer} $register_file_buffers {
-  if {abs([fast_arrival [get_pins $name/rclk]] - $target) > $::tolerance} {
-    hang_register_file $name $buffer $taps $target
-  }
-}
-global_connect
-estimate_parasitics -placement
-
-# Report where each register file is clocked
-sta::worst_slack_cmd max
-dict for {name clocks} $::register_file_clocks {
-  puts [format "cts: %s clocked at %.1f ps at the fast corner" $name [fast_arrival [get_pins $name/rclk]]]
-}
-
-# Give each tile a clock buffer beside its clock pin
-# The tree's leaves reached the tiles' clock pins over up to 125 um of wire, with 150 to 190 ps of slew
-# against the 60 ps that the tile is timed at. The tile's ungated tree then started late against its gated
-# trees and missed hold inside tile 3 in flat timing (record 023).
-set tile_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tvsr_tile"} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  set leaf_net [$pin getNet]
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set box [$inst getBBox]
-  set buffer_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $offset - [$tile_buffer getWidth] : [$box xMax] + $offset}]
-  set buffer [odb::dbInst_create $block $tile_buffer "tile_clkbuf_$index"]
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set tile_net [odb::dbNet_create $block "tile_clk_$index"]
-  $tile_net setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $leaf_net
-  [$buffer findITerm Y] connect $tile_net
-  $pin connect $tile_net
-  incr index
-}
-global_connect
-estimate_parasitics -placement
-puts "cts: $index tiles clocked through a buffer beside their clock pin"
-
-# Report each tile's clock pin
-sta::worst_slack_cmd max
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tvsr_tile"} {
-    set pin [get_pins [$inst getName]/clk]
-    puts [format "cts: %s clock pin at %.1f ps at the fast corner, %.1f ps of slew at the slow corner" \
-      [$inst getName] [fast_arrival $pin] [get_property $pin slew_max]]
-  }
-}
 
 # Split clock leaves whose registers lie far from their buffer
 # The tree builder clusters sinks within 50 um, yet in run 026 a pclk leaf beside the APB pins also drove two
@@ -371,6 +334,15 @@ foreach net $leaf_nets {
 global_connect
 estimate_parasitics -placement
 puts "cts: $split clock leaves split"
+
+# Report the tree that routing starts from
+report_clock_budget final
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tvsr_tile"} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "cts: %s clock pin with %.1f ps of slew" [$inst getName] [get_property $pin slew_max]]
+  }
+}
 
 # Port budgets on the built tree
 set ::clock_tree_built 1

@@ -2,19 +2,36 @@
 
 source $::env(FLOW_DIR)/scripts/pre_cts.tcl
 
-# Take the register files off the clock net
-# The tree builder puts register files and tiles on one macro tree, which clocks a register file well
-# ahead of its registers. They are hung on the register tree once it is built.
+# Give each tile a clock buffer beside its clock pin
+# The tree's leaves reached the tiles' clock pins over up to 125 um of wire, with 150 to 190 ps of slew
+# against the 60 ps that the tile is timed at (record 023). The buffers are placed before the tree is built,
+# so the tree builder balances each tile through its buffer, by the insertion delay of the flow's copy of the
+# tile's view.
 set block [ord::get_db_block]
-set ::register_file_clocks {}
+set tile_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set offset [ord::microns_to_dbu 4.0]
+set index 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+  if {[[$inst getMaster] getName] ne "tvsr_tile"} {
     continue
   }
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    dict lappend ::register_file_clocks [$inst getName] [list $pin [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
+  set pin [$inst findITerm clk]
+  set clock_net [$pin getNet]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$inst getBBox]
+  set buffer_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $offset - [$tile_buffer getWidth] : [$box xMax] + $offset}]
+  set buffer [odb::dbInst_create $block $tile_buffer "tile_clkbuf_$index"]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set tile_net [odb::dbNet_create $block "tile_clk_$index"]
+  $tile_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $tile_net
+  $pin connect $tile_net
+  incr index
 }
-puts "cts: [dict size $::register_file_clocks] register files taken off the clock net"
+global_connect
+puts "cts: $index tiles clocked through a buffer beside their clock pin"

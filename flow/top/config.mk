@@ -10,15 +10,18 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Register files and the hardened tile
 # The tile is a black box here, timed by the views written from its own routed database.
-TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_tile/views
+export TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_tile/views
 # The register file's view is the flow's own copy without clock-pin energy (flow/scripts/strip_clock_power.py).
+# The clock tree stage reads copies of both views with the insertion delay that the tree builder is to balance
+# (flow/scripts/cts_liberty.py), and every other stage the views themselves.
 REGISTER_FILE_LIB = $(WORK_HOME)/lib/fakeregfile_128x64.lib
+TILE_LIB_DIR = $(TILE_VIEWS)
 TILE_LAYOUT ?= $(PROJECT_DIR)/build/flow_tile/results/6_final.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/tvsr_tile.lef
-export ADDITIONAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_slow.lib
-export ADDITIONAL_SLOW_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_slow.lib
-export ADDITIONAL_FAST_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_fast.lib
-export ADDITIONAL_TYPICAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_VIEWS)/tvsr_tile_typical.lib
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_LIB_DIR)/tvsr_tile_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(REGISTER_FILE_LIB) $(TILE_LIB_DIR)/tvsr_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(REGISTER_FILE_LIB) $(TILE_LIB_DIR)/tvsr_tile_fast.lib
+export ADDITIONAL_TYPICAL_LIBS = $(REGISTER_FILE_LIB) $(TILE_LIB_DIR)/tvsr_tile_typical.lib
 export ADDITIONAL_GDS = $(TILE_LAYOUT)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -47,7 +50,10 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 export SLEW_MARGIN = 10
 
 # Clock tree
-# The tree builder balances each tile's clock pin by the insertion delay that its view states.
+# The tree builder balances each tile at the midpoint of its flops' insertion delays, and clocks each register
+# file ahead of the flops by the lead below, which the clock tree stage's copy of the register file's view
+# states as its insertion delay (specification, clock tree and power).
+export REGISTER_FILE_LEAD = 45
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 # The top keeps the common 10 ps of hold margin. With 15, over 15,000 endpoints needed repair and the hold
@@ -64,14 +70,14 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
 
 # Hold repair on the routed database
 # Routing takes a few ps of hold from scan hops and register file inputs at the fast corner. The repair
-# reads the extracted wires of each corner, as sign-off does, and aims at 5 ps. It swaps data cells to RVT
-# where setup keeps 40 ps, then buffers what is still below the margin and routes again. The margin covers
-# the 2.4 ps that the new route took from one path and the 1 ps by which flat timing read a boundary path
-# below the views in run 026.
-export ECO_HOLD_MARGIN = 5
-# After the reroute a second pass buffers each endpoint below 3 ps on the views, since flat timing read a
-# path out of tile 3 0.96 ps below them (run 027: +0.38 ps on the views, -0.58 ps flat).
-export ECO_HOLD_FLOOR = 3
+# reads the extracted wires of each corner, as sign-off does, and aims at 8 ps, so that 5 ps remain on flat
+# timing. It swaps data cells to RVT where setup keeps 40 ps, then buffers what is still below the margin and
+# routes again. The margin covers the 2.4 ps that the new route took from one path (run 026) and the 1 ps
+# by which flat timing read a boundary path below the views (runs 026 and 027).
+export ECO_HOLD_MARGIN = 8
+# After the reroute a second pass buffers each endpoint below 6 ps on the views, since flat timing read
+# paths up to 1 ps below them (run 027: +0.38 ps on the views, -0.58 ps flat; run 032: +3.6 and +2.9 ps).
+export ECO_HOLD_FLOOR = 6
 # Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin. The tile's views allow
 # 150 ps at its data pins, and their drivers get the twin above 140 ps.
 export ECO_SLOPE_LIMIT = 300
