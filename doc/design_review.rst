@@ -158,3 +158,53 @@ Second review
      - Every pipeline clock gate is forced open during core reset, and each reset has a stated minimum length.
        The tiles register advance or reset into their gates' enables.
      - reset_core (a 16-cycle reset after a 400-cycle output stall), reset_both
+
+
+Review of the release 1.1 clock tree
+------------------------------------
+
+The plan for release 1.1, a top-level clock tree that the tree builder balances with margin on spread and hold,
+was reviewed against the requirements, the released scripts and runs 019 to 032, by the same rules. Nothing was
+run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tree builder takes a sink's insertion delay only from a macro's timing view, never from a buffer's
+       input, and balances by its own one-corner estimate, which was about 100 ps off in run 019. Handing it the
+       tile and register file clock buffers as sinks cannot work.
+     - serious
+     - The tile clock buffers are placed before the builder runs, so it balances each tile through its buffer.
+       The register files stay on the tree, and the clock tree stage's copy of their view states the lead as their
+       insertion delay. What follows the builder is a trim with a stated bound: one delay buffer and three
+       threshold swaps a unit, one swap a leaf, each change logged.
+     - clock tree stage log (``clock budget`` and ``trim`` lines), record 033
+   * - R2
+     - A spread target of 85 ps at SS leaves no room, since the register files' lead is 45 to 60 ps at SS, a
+       tile's own tree spans about 34 ps and the best routed spread so far was 87.3 ps (run 031).
+     - serious
+     - The target is 90 ps at SS and at FF, from a spread budget in the specification that adds the lead, the
+       register files' trim tolerance, the top registers' band and an allowance for routing. The lead is set
+       from it (45 ps at SS, about 20 ps at FF), with hold buffers at the macro inputs as the fallback. The
+       ECO's own spread limit follows (90 ps with a margin of 10 ps).
+     - own clock tree check at SS and FF
+   * - R3
+     - Hold of +5 ps with the ECO aiming at 5 ps and a floor of 3 ps contradicts itself, since the reroute and
+       the views take up to 3.4 ps.
+     - serious
+     - The ECO aims at 8 ps and buffers what the reroute leaves below 6 ps. The record gives the worst hold and
+       the endpoints under 5 ps before the ECO, and the hold buffers of the clock tree stage and the ECO, against
+       run 032.
+     - sign-off hold at FF, own flat timing
+   * - R4
+     - The plan demanded the margins even after three recorded attempts, which its fallback allows to stand.
+     - minor
+     - A margin that three attempts miss is recorded with its best figure and cause.
+     - README and run records

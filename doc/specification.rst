@@ -466,36 +466,113 @@ the top's 2% (run 031). The rail stub alone carried 6.6 mV of that.
 Clock tree and power
 --------------------
 
-``clk`` enters only at the southwest corner, where the SoC's display clock spine ends. It runs on a buffered trunk
-(M7 and M6, double width and spacing) to the field's centre and branches to each tile's clock pin and to the
-field's register and macro clusters. Every flop and macro must see at most 600 ps of insertion delay from the
-corner, within a skew of 100 ps, to match the display pipeline's neighbours. Tile 4's clock pin is the farthest,
-at about 480 um of wire (the die's height plus half its width). About 350 ps of that budget goes to the top's
-trunk, so the tile's own tree must stay near 250 ps.
+``clk`` enters only at the southwest corner, where the SoC's display clock spine ends. A buffered trunk carries
+it to the field's centre, where the tree builder's root stands (about 184, 155 um), and the tree branches from
+there to each tile's clock pin, each register file, each clock gate and the top's ungated registers. Every flop
+and macro must see at most 600 ps of insertion delay from the corner, within a skew of 100 ps, to match the
+display pipeline's neighbours. Tile 4's clock pin is the farthest, at about 480 um of wire (the die's height
+plus half its width). About 350 ps of that budget goes to the top's trunk, so the tile's own tree must stay
+near 250 ps.
 
 The macros have 50 ps of hold on every input. Their clock pins are built to arrive ahead of the registers that
-drive them, inside the 100 ps spread, in place of thousands of hold buffers. The lead is set at the FF corner,
-where it shrinks to about half of its SS value, and the registers that drive macro pins are RVT. Hold buffers at
-the macro pins are the fallback, with room left for about five an input.
+drive them, inside the spread, in place of thousands of hold buffers. The registers that drive macro pins are
+RVT, and hold buffers at the macro pins are the fallback, with room left for about five an input.
 
-The flow builds the tree in three parts. The tree builder clocks the tiles and the clock gates from one tree,
-which allows for each tile's insertion delay as its view states it, and the ungated registers from another. It
-then delays the ungated tree by its own estimate to meet the tiles' flops, which came out about 100 ps late at
-SS, so the flow takes those delay buffers off again while the latest ungated register is later than the latest
-gated one. The tile views state the tile's insertion delay at 22 ps of clock slew, and the flow then gives each
-tile's clock pin a BUFx12f beside it, on the net that the tree builder brought there, which delivers that slew
-(20.6 to 23.1 ps at SS in run 025). The tree builder clusters a leaf's registers within about 50 um, yet one
-pclk leaf of run 026 also drove two registers 75 um away, whose clock pins saw 64.3 ps of slew at TT against
-the 60 ps that sign-off allows. A leaf whose registers lie more than 60 um from its buffer therefore has those
-registers moved to a copy of the buffer, placed among them and fed from the leaf's own input net, so their
-latency stays close to that of the leaf. The register files are taken off the clock before the tree is built. Each is then hung on a buffer
-of the ungated tree through a launch buffer beside that buffer, which drives the long wire, and a clock buffer
-beside the macro's clock pins, and is placed 30 ps ahead of the registers' mean arrival at FF. Because that
-lead grows at SS, the routed ECO swaps both clock buffers of a register file that still comes more than 80 ps
-ahead of the latest tile flop at SS to their RVT twins, which moves it about 20 ps later there and 7 ps at FF.
-It then swaps the leaf buffer of every register that comes that far ahead to its RVT twin, which adds about
-8.5 ps at SS and 3.5 ps at FF. Either swap is made only where the registers or macro inputs behind it keep 5 ps
-of hold at FF.
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree has one target, the middle of the flops' arrivals (T), and every group of sinks is built to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Path from the corner
+     - Target at SS
+     - Target at FF
+   * - tile flops (8 tiles)
+     - trunk, root, one branch of the builder's tree, a BUFx12f 4 um beside the tile's clock pin, the tile's own
+       tree
+     - pin plus the tile's tree straddles T
+     - as at SS
+   * - register files (18, ``rclk`` and ``wclk`` on one net each)
+     - trunk, root, a branch with the builder's delay buffers
+     - T - 45 ps
+     - T - about 20 ps
+   * - gated registers (18 clock gates)
+     - trunk, root, a branch to the gate, the gate's own tree
+     - T
+     - T
+   * - ungated registers (about 2,330)
+     - trunk, the builder's delay buffers, the register tree's own root and about six levels
+     - T
+     - T
+
+A tile is matched by its view. The view gives the tile's earliest and latest flop after its clock pin (170.0 and
+199.2 ps at SS, 108.4 and 128.0 ps at FF, at 22 ps of clock slew), and the clock tree stage reads a copy of the
+view that states their midpoint (184.6 ps at SS) as the insertion delay. The builder balances that against
+the mean of each register tree, so the tile's flops straddle T as the top's registers do. The BUFx12f beside
+each clock pin is placed before the builder runs, so the builder balances the tile through it and the pin sees
+about 21 ps of slew, inside the 60 ps at which the tile is timed (20.6 to 24.0 ps at SS in record 033).
+
+The register files' lead is stated the same way. The clock tree stage's copy of their view gives ``rclk`` and
+``wclk`` an insertion delay of 45 ps (``REGISTER_FILE_LEAD``), so the builder clocks them that far ahead of T at
+SS. The lead comes from delay buffers that the register files' branches lack, so it shrinks to about 20 ps at FF.
+With an RVT driver's 40 ps of clock-to-output, that covers most of the 50 ps of hold and 10 ps of uncertainty,
+and the repair at the clock tree stage buffers the inputs that are still short.
+
+The builder balances each branch with whole delay buffers of about 27 ps at SS, on its own estimate, and the
+long-wire repair that follows it adds buffers on some branches, so the built tree was up to 40 ps off at SS
+(record 033). The clock tree stage then trims it with the placed wires. Each unit, which is a tile, a register
+file, a clock gate's tree or the ungated register tree, is moved toward the median of all units on the buffers
+that clock it alone. A unit more than 14 ps off gets one delay buffer taken off or put on, and one more than
+4 ps off gets up to three of those buffers swapped to another threshold voltage (RVT is about 8 ps slower at SS,
+SLVT a few ps faster). A unit that shares its last buffer with a neighbour can only be moved by a buffer put on.
+The leaves of the ungated tree are then trimmed the same way, since its upper levels leave them about 60 ps
+apart. A leaf more than 12 ps early against the tree's middle is made RVT, and one more than 12 ps late SLVT.
+Every change is logged with the error that it answers, and the stage reports each group before and after
+(``clock budget`` lines of the clock tree stage's log).
+
+.. list-table:: Spread budget
+   :header-rows: 1
+
+   * - Contribution
+     - SS
+     - FF
+   * - register files' lead below T
+     - 45 ps
+     - 20 ps
+   * - a register file's trim tolerance (shared last buffer)
+     - 12 ps
+     - 8 ps
+   * - top registers above T (ungated tree after the leaf trim)
+     - 22 ps
+     - 30 ps
+   * - allowance for routing and flat timing against the placed estimate
+     - 8 ps
+     - 8 ps
+   * - total, against a target of 90 ps
+     - 87 ps
+     - 66 ps
+
+The tiles' flops lie within 25 ps of T at SS (half their own tree's 31 ps span plus a unit's tolerance), so
+they fall inside the top registers' band. At the clock tree stage of record 033 the spread came to 80.8 ps at SS
+and 62.3 ps at FF, against 118.6 and 84.0 ps as built.
+
+The tree builder clusters a leaf's registers within about 50 um, yet one pclk leaf of run 026 also drove two
+registers 75 um away, whose clock pins saw 64.3 ps of slew at TT against the 60 ps that sign-off allows. A leaf
+whose registers lie more than 60 um from its buffer therefore has those registers moved to a copy of the
+buffer, placed among them and fed from the leaf's own input net, so their latency stays close to that of the
+leaf.
+
+The routed ECO keeps a last guard on the spread. A register file that still comes more than 80 ps ahead of the
+latest flop at SS has the buffers that clock it alone swapped to their RVT twins, which moves it up to 20 ps
+later there and 7 ps at FF, and the leaf buffer of every register that comes that far ahead is swapped the same
+way, which adds about 8.5 ps at SS and 3.5 ps at FF. Either swap is made only where the registers or macro
+inputs behind it keep 5 ps of hold at FF.
+
+IR drop
+~~~~~~~
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The tile gets 1%
 and the top 2%. The top's analysis is fed at the SoC's bumps on a 50 um grid, as points along the M9 straps under

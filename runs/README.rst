@@ -472,6 +472,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), 0 in sign-off's routing check; deck: stock rules only
      - 43,536
      - 7,752
+   * - `033 <033_clock_tree_balanced_at_build.rst>`_
+     - top
+     - clock tree stage alone on a clean rebuild of release 1.0's placement, seven variants; variant E (commit 6669d84) builds the tree with the builder's balance and a bounded trim, 80.8 ps of spread at SS on placed wires
+     - -22.4 (stage's repair, placed wires)
+     - not read
+     - +3.2
+     - 1.026
+     - not run
+     - not run
+     - not read
+     - not read
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is
