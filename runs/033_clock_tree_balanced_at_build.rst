@@ -1,5 +1,5 @@
 033: the top's clock tree balanced where it is built (clock tree stage trials)
-==========================================================================
+==============================================================================
 
 Release 1.0 (run 032) met the clock targets with no margin: 99.98 ps of spread at SS on flat timing against
 100 ps. Its tree was balanced after the tree builder had run. The register files were taken off the clock,

@@ -483,6 +483,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not run
      - not read
      - not read
+   * - `034 <034_release_1_1_make_signoff.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout of 6669d84, clock tree balanced at build; routed, ECO in two passes (figures before the ECO, sign-off not ended at this entry)
+     - +44.1 (ECO's reading before repair)
+     - 0
+     - -18.5 (before the ECO)
+     - 1.026
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

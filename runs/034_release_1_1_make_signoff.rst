@@ -1,0 +1,113 @@
+034: release 1.1 candidate, make signoff of the clock tree balanced at build
+============================================================================
+
+Run 034 is ``make signoff`` in a fresh clone of commit 6669d84 with an empty build folder, at 8 threads,
+started at 13:14. It differs from release 1.0 (commit 142d4c8, run 032) in the top's clock tree stage
+(record 033), in the ECO's hold margin and floor (8 and 6 ps, from 5 and 3 ps) and in the ECO's spread guard
+(90 ps with a margin of 10 ps, from 100 and 20 ps). The RTL is that of the freeze (5f9fbdd). Release 1.0's
+figures were reproduced first by a clean rebuild of commit a885c01 to its routed database (``make top-route``,
+8 threads, started at 12:09), which is the "release 1.0" column below where run 032 kept no database.
+
+Clock tree stage
+----------------
+
+The stage reproduced variant E of record 033 exactly at 8 threads (25 unit changes, 74 leaf swaps)::
+
+    cts: trim round 1, units from 548.0 to 618.5 ps at SS, target 576.9 ps
+    cts: trim gen_stage\[1\].u_est_buf/u_odd/u_macro at +29.7 ps, gen_stage\[1\].u_est_buf/u_odd/delaybuf_76_clk taken off
+    cts: trim gen_stage\[0\].u_tile at -26.4 ps, trim_delaybuf_1 put on
+    cts: trim ungated at +26.1 ps, delaybuf_99_clk taken off
+    cts: trimmed register_file   18 units from 569.2 to 623.5 ps at SS
+    cts: trimmed tile             8 units from 574.3 to 589.6 ps at SS
+    cts: 74 leaves of the ungated tree trimmed
+    clock budget: trimmed slow flops 552.8 to 604.9, register files 40.7 ps ahead of the ungated registers, spread 80.8 ps
+    clock budget: trimmed fast flops 358.5 to 411.7, register files 20.1 ps ahead of the ungated registers, spread 62.3 ps
+    cts: gen_stage\[0\].u_tile clock pin with 20.8 ps of slew
+
+The tile clock pins saw 18.9 to 24.0 ps of slew at SS. Global routing had no overflow (``Total 8456063
+557714 6.60% 0 / 0 / 0``) and detailed routing ended with no violation after about 50 min.
+
+Routed tree against the placed estimate
+---------------------------------------
+
+The same report on the routed database, with the wires that the ECO extracts, before the ECO::
+
+    clock budget: 5_3_fillcell.odb slow ungated          2330    496.4   519.7   546.9
+    clock budget: 5_3_fillcell.odb slow register_files     18    452.4   468.3   494.2
+    clock budget: 5_3_fillcell.odb slow tile_flops         16    486.8   513.0   542.7
+    clock budget: 5_3_fillcell.odb slow gated            9917    465.1   491.5   528.4
+    clock budget: 5_3_fillcell.odb slow flops 465.1 to 546.9, register files 51.3 ps ahead of the ungated registers, spread 94.5 ps
+    clock budget: 5_3_fillcell.odb fast flops 290.5 to 362.8, register files 26.4 ps ahead of the ungated registers, spread 74.1 ps
+
+Every group came 60 to 82 ps earlier than the placed estimate at SS, but not by the same amount: the gated
+trees by 82 ps, the register files by 71 ps, the tiles by 67 ps and the ungated tree by 60 ps. That moved the
+spread from 80.8 to 94.5 ps at SS. The estimate on global routing is no closer. The same report after a global
+route of run 034's global routing database, with the router's parasitics, gave 80.6 ps at SS, with every
+group 18 to 25 ps later than the placed estimate. The difference lies between the estimates and the extracted
+wires, and only the routed database shows it. The trim at the clock tree stage therefore sets the groups to within about
+25 ps of each other, and the rest can only be trimmed on the routed database.
+
+A trial on the same routed database (a copy, outside the flow, with ``runs/034_clock_trim_trial.tcl`` run
+through the flow's ``run`` target with ``TRIAL_DB=5_3_fillcell.odb``) applied the stage's unit trim with threshold
+swaps alone, which keep every wire, and the leaf trim to the gated trees as well, on the extracted wires: 14
+unit swaps and 392 leaf swaps took the spread from 94.5 to 90.0 ps at SS and from 81.5 to 74.8 ps at FF
+(setup +44.1 to +35.2 ps, hold before repair -11.4 to -8.4 ps on that session's budgets). The register
+files, 40 to 51 ps ahead of the ungated registers, and the tiles' latest flops then set both ends.
+
+Setup and hold before the ECO
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before the ECO (the ECO's own reading)
+     - Release 1.0 (a885c01 rebuilt)
+     - Run 034
+   * - Worst setup at SS
+     - +21.41 ps
+     - +44.09 ps
+   * - Worst hold at FF
+     - -21.84 ps
+     - -18.48 ps
+   * - Endpoints under 5 ps of hold
+     - 174
+     - 291
+   * - Hold buffers of the clock tree stage, of global routing
+     - 7,382, 1,839
+     - 10,495, 1,902
+
+The worst setup path is the same in both, the input stream's ``s_axis_tvalid`` into ``u_unpack/row[3]``::
+
+    release 1.0   clock network delay (propagated)  527.4  (reference register)   capture 468.2   slack 21.41
+    run 034       clock network delay (propagated)  505.9  (reference register)   capture 461.5   slack 44.09
+
+The port budgets count from the register nearest the registers' mean (``u_network/feeder_slot[10]`` in both).
+In release 1.0 the ungated tree spanned 552 to 613 ps at the clock tree stage, and the input stream's
+registers sat on one of its early leaves, 34.6 ps before the reference at SS (capture 468.2 ps with the 5%
+early derate against 527.4 ps). In run 034 they come 20.0 ps before it, and the data path is 8 ps shorter. That
+is the setup that release 1.0 lost against run 031: its input stream registers were clocked early against the
+reference, which the flow did not balance. The same two hold buffers on ``s_axis_tvalid`` (about 83 ps) are
+in both, from the minimum input budget at FF.
+
+The hold figures rise with the smaller lead. The register files come about 20 ps ahead of their drivers at FF
+instead of about 30 ps, so the clock tree stage buffered more of their inputs, and more endpoints sit just
+above zero before the ECO.
+
+ECO
+---
+
+The ECO slowed five register files that came more than 80 ps ahead of the latest flop at SS and kept five
+others that share their last clock buffer with a neighbour, and made eight early leaves RVT::
+
+    eco: latest clock arrival 546.9 ps at the slow corner
+    eco: gen_stage[0].u_est_buf/u_even/u_macro clocked at 462.8 ps with 15.0 ps of hold, clock buffers made RVT
+    eco: gen_stage[0].u_est_buf/u_odd/u_macro clocked at 460.7 ps shares its clock buffer, kept
+    eco: 5 register files clocked later
+    eco: 8 leaf buffers clocked later
+    eco: 517 cells made RVT
+    eco: pass 1, hold slack -15.92 ps, inserting buffers
+    worst slack min 2.95
+    eco: pass 2, hold slack 2.95 ps, inserting buffers
+
+With the floor at 6 ps the reroute left 2.95 ps, so a second pass buffered the endpoints below the floor and
+routed again, where run 032 needed one pass.

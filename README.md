@@ -18,7 +18,30 @@ Release 1.0 is commit 142d4c8, the commit of run 032, a `make signoff` from a cl
 the release bars. Both levels give SIGNOFF PASS with `--release`, each planted fault included (one at the tile,
 six at the top), every own check passes, and `make handoff` of the same build wrote the hand-off views. Nothing
 stands in `signoff/pending`. Record 032 gives the details, including the cause of run 031's IR drop and the
-floorplan change that removed it.
+floorplan change that removed it. The targets table below gives release 1.0's figures.
+
+## Release 1.1 (in progress)
+
+Release 1.1 rebuilds the top's clock tree so that the tree builder balances it, and aims at margin on the clock
+targets and on hold: at most 90 ps of spread at SS and FF and 580 ps of insertion delay at SS on flat timing,
+and at least +5 ps of hold at FF, with the specification's 100 ps, 600 ps and 0 ps as the limits. The RTL is
+unchanged. Between the two releases:
+
+- The tile clock-pin buffers are placed before the tree builder runs, the register files stay on the tree with
+  their 45 ps lead at SS stated as insertion delay in the clock tree stage's copy of their view, and each tile
+  is balanced at the midpoint of its flops' insertion delays. A logged trim of at most one delay buffer and three
+  threshold swaps a unit, and one swap a leaf of the ungated tree, follows the builder (specification, clock
+  tree and power; record 033).
+- The routed ECO aims at 8 ps of hold and buffers what its reroute leaves below 6 ps, and its spread guard
+  works to 90 ps.
+
+Commit 6669d84 is the candidate. At its clock tree stage the spread came to 80.8 ps at SS and 62.3 ps at FF on
+placed wires, against 93.5 and 83.2 ps for release 1.0's flow. On the routed database before the ECO it read
+94.5 ps at SS and 74.1 ps at FF (wires extracted as in the ECO, the tiles' flops from their views), because the
+extracted wires made the gated trees 22 ps faster than the ungated tree against the placed estimate (record 034).
+Before the ECO the top read +44.1 ps of setup at SS against release 1.0's +21.4 ps, and -18.5 ps of hold
+against -21.8 ps. Its `make signoff` (run 034, started 13:14 at 8 threads) had not ended when this was written,
+so release 1.1 is not yet signed off, and the targets table still gives release 1.0.
 
 ## Targets and results
 
@@ -66,11 +89,18 @@ report, a review or a failing test.
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- The clock spread at SS is 99.98 ps against 100 ps on flat timing (run 032), where run 031 had 87.3 ps. The
-  latest sink is a write register of estimate buffer 0, whose macros moved with the strap alignment. The tree
-  was not compared further.
-- Setup on the top's routed database fell from +53.7 ps (run 031) to +21.4 ps (run 032) before the ECO, and
-  sign-off reads +38.4 ps. The cause was not traced.
+- Release 1.0's clock spread at SS is 99.98 ps against 100 ps on flat timing (run 032). Release 1.1's tree
+  (records 033 and 034) reads 94.5 ps on the routed database before the ECO, so the 90 ps margin target is not
+  yet met. The trim runs on placed wires, and the extracted wires move the groups by different amounts. A trim by
+  threshold swaps on the routed database, tried on a copy of run 034's database, reached 90.0 ps at SS and
+  74.8 ps at FF. It is the next attempt, and is not in the flow yet.
+- Setup on release 1.0's routed database fell from +53.7 ps (run 031) to +21.4 ps (run 032) before the ECO.
+  The worst path is the input stream's `s_axis_tvalid` into `u_unpack/row[3]`, whose register was clocked
+  34.6 ps before the port budgets' reference register at SS (record 034). Run 034 brings it to 20.0 ps and
+  +44.1 ps of setup.
+- Release 1.1's tree gives the register files about 20 ps of lead at FF instead of 30 ps, so more of their
+  inputs take hold buffers: 10,495 at the clock tree stage against 7,382, and 291 endpoints under 5 ps of hold
+  before the ECO against 174.
 - The DRC deck runs on a sample of 230 of the top's 1,147 windows, which `signoff` draws by its seed.
 
 ## Using the repository
