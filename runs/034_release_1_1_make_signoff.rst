@@ -110,4 +110,30 @@ others that share their last clock buffer with a neighbour, and made eight early
     eco: pass 2, hold slack 2.95 ps, inserting buffers
 
 With the floor at 6 ps the reroute left 2.95 ps, so a second pass buffered the endpoints below the floor and
-routed again, where run 032 needed one pass.
+routed again, where run 032 needed one pass. The first pass added 48 hold buffers and the second 14, and 517
+cells were made RVT against run 032's 133. Its end::
+
+    eco: after repair
+    worst slack max 3.05
+    worst slack min 5.77
+
+Hold met the ECO's floor, but setup fell from +44.09 to +3.05 ps. The worst path is still ``s_axis_tvalid``
+into ``u_unpack/row[3]``, now with a third hold buffer at the port, ahead of every load::
+
+       0.6   13.2    1.3  957.4 ^ s_axis_tvalid (in)
+       0.6   10.7   25.5  982.8 ^ hold17245/Y (BUFx2_ASAP7_75t_R)
+       1.0   13.6   26.3 1009.1 ^ hold5813/Y (BUFx2_ASAP7_75t_R)
+       9.5   44.0   36.4 1045.5 ^ input312/Y (BUFx4f_ASAP7_75t_R)
+
+The first pass's hold repair runs with no setup margin, so for the 8 ps margin on one register behind
+``s_axis_tvalid`` it buffered the port net and made its input buffer RVT, and every path from the port paid
+for it. With the 5 ps margin of run 032 that register needed nothing. The repair must keep setup room, as the
+second pass and the cell swaps already do (``ECO_SETUP_ROOM``).
+
+Status
+------
+
+The tile passed sign-off with ``--release`` (28 passed, its fault caught), as in runs 026 to 032. The top's
+sign-off was still running when this record was written, and run 034 cannot become release 1.1: its setup at SS
+is about +3 ps against the +30 ps that release 1.1 keeps, and its spread before the ECO was 94.5 ps at SS
+against 90 ps. It is the first attempt at both margins.

@@ -485,10 +485,10 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not read
    * - `034 <034_release_1_1_make_signoff.rst>`_
      - top
-     - ``make signoff`` from a clean checkout of 6669d84, clock tree balanced at build; routed, ECO in two passes (figures before the ECO, sign-off not ended at this entry)
-     - +44.1 (ECO's reading before repair)
+     - ``make signoff`` from a clean checkout of 6669d84, clock tree balanced at build; routed, ECO in two passes; misses the release 1.1 margins (top sign-off not ended at this entry)
+     - +3.05 (ECO's reading after repair; +44.1 before it)
      - 0
-     - -18.5 (before the ECO)
+     - +5.77 (ECO's reading after repair; -18.5 before it)
      - 1.026
      - 0
      - 0 (router)

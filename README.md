@@ -35,13 +35,15 @@ unchanged. Between the two releases:
 - The routed ECO aims at 8 ps of hold and buffers what its reroute leaves below 6 ps, and its spread guard
   works to 90 ps.
 
-Commit 6669d84 is the candidate. At its clock tree stage the spread came to 80.8 ps at SS and 62.3 ps at FF on
-placed wires, against 93.5 and 83.2 ps for release 1.0's flow. On the routed database before the ECO it read
-94.5 ps at SS and 74.1 ps at FF (wires extracted as in the ECO, the tiles' flops from their views), because the
-extracted wires made the gated trees 22 ps faster than the ungated tree against the placed estimate (record 034).
-Before the ECO the top read +44.1 ps of setup at SS against release 1.0's +21.4 ps, and -18.5 ps of hold
-against -21.8 ps. Its `make signoff` (run 034, started 13:14 at 8 threads) had not ended when this was written,
-so release 1.1 is not yet signed off, and the targets table still gives release 1.0.
+Commit 6669d84 was the first attempt (run 034, `make signoff` from a clean clone at 8 threads). At its clock
+tree stage the spread came to 80.8 ps at SS and 62.3 ps at FF on placed wires, against 93.5 and 83.2 ps for
+release 1.0's flow. On the routed database before the ECO it read 94.5 ps at SS and 74.1 ps at FF (wires
+extracted as in the ECO, the tiles' flops from their views), because the extracted wires made the gated trees
+22 ps faster than the ungated tree against the placed estimate. Before the ECO the top read +44.1 ps of setup at
+SS against release 1.0's +21.4 ps, and -18.5 ps of hold against -21.8 ps. The ECO then met its hold floor
+(+5.8 ps) but left +3.0 ps of setup, because its hold repair, run with no setup margin, buffered the input
+stream's `s_axis_tvalid` ahead of every load (record 034). Run 034 therefore misses release 1.1's setup and
+spread margins and is not released. Release 1.0 stands, and the targets table gives its figures.
 
 ## Targets and results
 
@@ -101,6 +103,8 @@ report, a review or a failing test.
 - Release 1.1's tree gives the register files about 20 ps of lead at FF instead of 30 ps, so more of their
   inputs take hold buffers: 10,495 at the clock tree stage against 7,382, and 291 endpoints under 5 ps of hold
   before the ECO against 174.
+- The ECO's first hold pass runs `repair_timing -hold` with no setup margin, which cost run 034 41 ps of setup
+  on the input stream. Release 1.0's ECO, at a 5 ps hold margin, did not need that buffer.
 - The DRC deck runs on a sample of 230 of the top's 1,147 windows, which `signoff` draws by its seed.
 
 ## Using the repository
