@@ -565,11 +565,15 @@ whose registers lie more than 60 um from its buffer therefore has those register
 buffer, placed among them and fed from the leaf's own input net, so their latency stays close to that of the
 leaf.
 
-The routed ECO keeps a last guard on the spread. A register file that still comes more than 80 ps ahead of the
-latest flop at SS has the buffers that clock it alone swapped to their RVT twins, which moves it up to 20 ps
-later there and 7 ps at FF, and the leaf buffer of every register that comes that far ahead is swapped the same
-way, which adds about 8.5 ps at SS and 3.5 ps at FF. Either swap is made only where the registers or macro
-inputs behind it keep 5 ps of hold at FF.
+The placed and the extracted wires do not move every group alike. In run 034 the gated trees came 82 ps
+earlier on the extracted wires than on the placed estimate and the ungated tree 60 ps, which took the spread
+from 80.8 to 94.5 ps at SS (record 034). The routed ECO therefore trims the tree again on the extracted wires,
+with threshold swaps alone, which keep every wire. Each unit is moved toward the median of all units by up to
+three swaps on the buffers that clock it alone, and each leaf of a register tree more than 12 ps off that median
+by one. A slower twin is used only where the registers or macro inputs behind it keep 5 ps of hold at FF, and a
+faster one only where they keep 20 ps of setup at SS. Before that trim, a register file that comes more than
+80 ps ahead of the latest flop at SS has the buffers that clock it alone swapped to their RVT twins, and the leaf
+buffer of every register that comes that far ahead is swapped the same way, under the same hold condition.
 
 IR drop
 ~~~~~~~

@@ -213,7 +213,7 @@ $(TOP_WORK)/done/route: $(TOP_WORK)/stamps/route $(TOP_WORK)/done/cts
 
 # Hold repair on the routed database, as an ECO stage
 $(TOP_WORK)/stamps/eco: flow-stamps-force $(TOP_WORK)/stamps/route
-	$(call stamp,$@,$(TOP_WORK)/stamps/route $(addprefix $(SCRIPTS)/,eco_common.tcl eco_hold.tcl eco_apply.tcl eco_slopes.tcl) $(TOP_SETTINGS))
+	$(call stamp,$@,$(TOP_WORK)/stamps/route $(addprefix $(SCRIPTS)/,eco_common.tcl eco_hold.tcl eco_apply.tcl eco_slopes.tcl clock_budget.tcl) $(TOP_SETTINGS))
 
 $(TOP_WORK)/done/eco: $(TOP_WORK)/stamps/eco $(TOP_WORK)/done/route
 	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -130,6 +130,9 @@ The first pass's hold repair runs with no setup margin, so for the 8 ps margin o
 for it. With the 5 ps margin of run 032 that register needed nothing. The repair must keep setup room, as the
 second pass and the cell swaps already do (``ECO_SETUP_ROOM``).
 
+The final database's picture is ``runs/034_tvsr_top_layout.png`` (``make picture`` with
+``PICTURE_DB`` set to run 034's ``6_final.odb``). The README keeps release 1.0's picture.
+
 Status
 ------
 

@@ -494,6 +494,17 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router)
      - not read
      - not read
+   * - `035 <035_eco_clock_trim.rst>`_
+     - top
+     - ECO of the second attempt (clock trim on extracted wires, hold repair with 30 ps of setup room) on a copy of run 034's routed database; stopped in its first reroute by the out-of-memory killer
+     - +36.4 (before the first hold pass)
+     - 0
+     - +8.0 (first hold pass, before its reroute)
+     - 1.026
+     - 0
+     - not run
+     - not read
+     - not read
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

@@ -114,3 +114,112 @@ proc report_clock_budget {stage} {
       [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
   }
 }
+
+# Units of the tree and their arrivals
+# A unit's arrival counts a tile's pin plus ::tile_middle and a register file's pin plus ::lead, which
+# the caller sets.
+
+# Late arrival at the slow corner of a pin, in ps
+proc slow_arrival {pin} {
+  set times [late_arrivals $pin]
+  if {![dict exists $times slow]} {
+    error "clock: no arrival of clk at [get_full_name $pin] at the slow corner"
+  }
+  return [dict get $times slow]
+}
+
+# Units of the tree: name, the pin where its private chain ends, and how its arrival is read
+proc tree_units {} {
+  set block [ord::get_db_block]
+  set units {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "tvsr_tile"} {
+      lappend units [list $name [$inst findITerm clk] tile]
+    } elseif {$master eq "fakeregfile_128x64"} {
+      lappend units [list $name [$inst findITerm wclk] register_file]
+    } elseif {[string match ICG* $master]} {
+      lappend units [list $name [$inst findITerm CLK] gated]
+    }
+  }
+  lappend units [list ungated [[$block findInst clkbuf_regs_0_clk] findITerm A] ungated]
+  return $units
+}
+
+# Registers behind a clock pin, through buffers and clock gates
+proc registers_behind {iterm} {
+  set found {}
+  set inst [$iterm getInst]
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend found $load
+    } else {
+      lappend found {*}[registers_behind $load]
+    }
+  }
+  return $found
+}
+
+# Arrival that a unit is trimmed on, at SS: a tile's pin plus the middle of its tree, a register file's pin
+# plus its lead, and the middle of a tree's registers
+proc unit_arrival {unit} {
+  lassign $unit name iterm kind
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  switch $kind {
+    tile {
+      return [expr {[slow_arrival $pin] + $::tile_middle}]
+    }
+    register_file {
+      return [expr {[slow_arrival $pin] + $::lead}]
+    }
+    default {
+      set times {}
+      foreach register [registers_behind $iterm] {
+        set register_pin [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]]
+        lappend times [slow_arrival $register_pin]
+      }
+      return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    }
+  }
+}
+
+# Buffers that clock a unit alone, from the sink upward
+# The tree builder's dummy loads, whose outputs drive nothing, do not count as other loads.
+proc private_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      set output [[$load getInst] getFirstOutput]
+      set dummy [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+      if {![$load isOutputSignal] && [$load getInst] ne [$iterm getInst] && !$dummy} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      break
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+  }
+  return $chain
+}

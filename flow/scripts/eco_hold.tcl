@@ -239,6 +239,135 @@ if {$leaves_slowed > 0} {
   extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }
 
+# Trim the clock groups on the extracted wires
+# The clock tree stage trims on placed wires, and the extracted wires moved the groups apart again by up to 22 ps
+# at SS (run 034: 80.8 ps of spread on placed wires, 94.5 ps routed). Each unit of the tree, as the clock tree
+# stage names them, is moved toward the median of all units by up to three threshold swaps on the buffers that
+# clock it alone, and each leaf of a register tree more than 12 ps off that median by one. A swap keeps every
+# wire. A slower twin is used only where the registers or macro inputs behind it keep 5 ps of hold at FF, and a
+# faster one only where they keep 20 ps of setup at SS.
+source $::env(FLOW_DIR)/scripts/clock_budget.tcl
+set ::lead $::env(REGISTER_FILE_LEAD)
+lassign [tile_tree slow] tile_earliest tile_latest
+set ::tile_middle [expr {1.05 * ($tile_earliest + $tile_latest) / 2}]
+
+# Endpoints behind a clock buffer: register data pins and macro inputs
+proc clock_swap_allowed {inst flavor} {
+  set pins {}
+  foreach register [registers_behind [$inst findITerm A]] {
+    set cell [get_cells [[$register getInst] getName]]
+    set master [get_property $cell ref_name]
+    if {$master eq "fakeregfile_128x64"} {
+      set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
+    } else {
+      set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+    }
+    lappend pins {*}$inputs
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend pins {*}[get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
+    }
+  }
+  if {$pins eq {}} {
+    return 1
+  }
+  if {$flavor eq "R"} {
+    set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+    return [expr {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 5.0}]
+  }
+  set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+  return [expr {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 20.0}]
+}
+
+# Swap a clock buffer to its twin of a threshold flavor, where the endpoints behind it allow
+proc swap_clock_buffer {inst flavor} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavor" twin] || $twin eq $master
+      || [get_lib_cells -quiet */$twin] eq "" || ![clock_swap_allowed $inst $flavor]} {
+    return ""
+  }
+  replace_cell [get_cells [$inst getName]] $twin
+  lappend ::swap_list [list [$inst getName] $twin]
+  return $twin
+}
+
+set units [tree_units]
+set clock_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach unit $units {
+    dict set arrivals [lindex $unit 0] [unit_arrival $unit]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  puts [format "eco: clock trim round %d, units from %.1f to %.1f ps at SS, target %.1f ps" $round \
+    [lindex $sorted 0] [lindex $sorted end] $target]
+  set round_swaps 0
+  foreach unit $units {
+    lassign $unit name iterm kind
+    set error [expr {[dict get $arrivals $name] - $target}]
+    if {![info exists unit_swaps($name)]} {
+      set unit_swaps($name) 0
+    }
+    if {abs($error) <= 4.0 || $unit_swaps($name) >= 3} {
+      continue
+    }
+    set flavor [expr {$error > 0 ? "SL" : "R"}]
+    foreach inst [private_chain $iterm] {
+      if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+        continue
+      }
+      set twin [swap_clock_buffer $inst $flavor]
+      if {$twin ne ""} {
+        puts [format "eco: clock trim %s at %+.1f ps, %s made %s" $name $error [$inst getName] $twin]
+        incr unit_swaps($name)
+        incr round_swaps
+        break
+      }
+    }
+  }
+  incr clock_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
+}
+set leaf_times {}
+sta::worst_slack_cmd max
+foreach unit $units {
+  lassign $unit name iterm kind
+  if {$kind ni {gated ungated}} {
+    continue
+  }
+  foreach register [registers_behind $iterm] {
+    set leaf [[[$register getNet] getFirstOutput] getInst]
+    set pin [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]]
+    dict lappend leaf_times [$leaf getName] [slow_arrival $pin]
+  }
+}
+set leaf_swaps 0
+dict for {name times} $leaf_times {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set leaf [$block findInst $name]
+  set flavor [expr {$mean < $target - 12.0 ? "R" : ($mean > $target + 12.0 ? "SL" : "")}]
+  if {$flavor eq "" || ![string match BUF*_ASAP7_75t_L [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set twin [swap_clock_buffer $leaf $flavor]
+  if {$twin ne ""} {
+    puts [format "eco: clock trim leaf %s at %+.1f ps, made %s" $name [expr {$mean - $target}] $twin]
+    incr leaf_swaps
+  }
+}
+puts "eco: $clock_swaps unit swaps and $leaf_swaps leaf swaps in the clock trim"
+if {$leaf_swaps > 0} {
+  extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
+}
+report_clock_budget trimmed
+
 # Slow down the data cells of each path short of the hold margin
 # An RVT cell has the same layout as its LVT and SLVT twins, so a swap keeps every wire. A cell is swapped
 # only where its worst setup slack leaves room for the slower twin.
@@ -407,7 +536,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   remove_fillers
   global_route -start_incremental
   if {$pass == 1} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+      -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
   } else {
     insert_delay_buffers $::env(ECO_HOLD_FLOOR) $setup_room
   }

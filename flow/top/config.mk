@@ -83,4 +83,8 @@ export ECO_HOLD_FLOOR = 6
 export ECO_SLOPE_LIMIT = 300
 export ECO_TILE_SLOPE_LIMIT = 140
 export ECO_SETUP_ROOM = 40
+# The hold repair keeps 30 ps of setup on every path. With no setup margin it put a buffer on the input stream's
+# s_axis_tvalid ahead of every load, for the hold of one register, and the worst setup fell from +44.1 to
+# +3.0 ps (run 034).
+export ECO_HOLD_SETUP_MARGIN = 30
 export ECO_BUFFER_PERCENT = 5

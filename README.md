@@ -103,8 +103,11 @@ report, a review or a failing test.
 - Release 1.1's tree gives the register files about 20 ps of lead at FF instead of 30 ps, so more of their
   inputs take hold buffers: 10,495 at the clock tree stage against 7,382, and 291 endpoints under 5 ps of hold
   before the ECO against 174.
-- The ECO's first hold pass runs `repair_timing -hold` with no setup margin, which cost run 034 41 ps of setup
-  on the input stream. Release 1.0's ECO, at a 5 ps hold margin, did not need that buffer.
+- Run 034's ECO ran its first hold pass with no setup margin, which cost 41 ps of setup on the input stream.
+  The flow on main now keeps 30 ps of setup in that pass and trims the clock again on the extracted wires (the
+  second attempt, record 035). On a copy of run 034's routed database it reached 90.0 ps of spread at SS and
+  +8.0 ps of hold with +36.4 ps of setup before its reroute, which the out-of-memory killer stopped. It has not
+  been through a whole `make signoff`, so main's ECO differs from release 1.0's and is not yet signed off.
 - The DRC deck runs on a sample of 230 of the top's 1,147 windows, which `signoff` draws by its seed.
 
 ## Using the repository
