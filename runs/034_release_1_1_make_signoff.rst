@@ -133,10 +133,86 @@ second pass and the cell swaps already do (``ECO_SETUP_ROOM``).
 The final database's picture is ``runs/034_tvsr_top_layout.png`` (``make picture`` with
 ``PICTURE_DB`` set to run 034's ``6_final.odb``). The README keeps release 1.0's picture.
 
-Status
-------
+Sign-off
+--------
 
-The tile passed sign-off with ``--release`` (28 passed, its fault caught), as in runs 026 to 032. The top's
-sign-off was still running when this record was written, and run 034 cannot become release 1.1: its setup at SS
-is about +3 ps against the +30 ps that release 1.1 keeps, and its spread before the ECO was 94.5 ps at SS
-against 90 ps. It is the first attempt at both margins.
+The tile passed sign-off with ``--release`` (28 passed, its fault caught), with the figures of runs 026 to 032.
+The top did not::
+
+    PASS  slack        42 of 42 items passed, 1786 s
+    PASS  ir           2 of 2 items passed, 3402 s
+    PASS  drc          3 of 3 items passed, 4670 s
+    ERROR faults       5 of 6 items passed, 1718 s
+            error core_period_halved: the command fails without the fault: make[2]: *** [scripts/own/own.mk:120: own-flat-timing] Error 1
+    FAIL  record       14 of 16 items passed, 0 s
+            fail cell_area_um2: 8019.7, recorded as 7752.3 (within 155)
+            fail setup_slack_ns: 0.012029, recorded as 0.038384 (within 0.02)
+    SIGNOFF FAIL tvsr_top (not signed off): 28 passed; failed: faults, record; not applicable: lock, frozen, antenna, rebuilt
+
+Sign-off read +12.0 ps of setup at SS and +5.77 ps of hold at FF on the tile views, IR drop 1.22% on each rail
+and 166.07 mW at the workload (release 1.0: 164.5 mW). The record check compares with release 1.0's
+``runs/signoff.csv``, which was not renewed, since run 034 is not released. The fault check runs the own checks
+on a clean copy first, and there the flat timing check failed::
+
+    FIGURE flat_setup_slack_slow_ps -2.76
+    FIGURE model_setup_slack_slow_ps 11.28
+    FIGURE setup_into_tiles_slow_difference_ps 4.50
+    FIGURE flat_hold_slack_fast_ps 4.75
+    FIGURE model_hold_slack_fast_ps 5.77
+
+Flat timing finds 2.76 ps of negative setup at SS where the views give +11.3 ps, and 4.75 ps of hold at FF.
+The own clock tree check, run by hand on the same exported layout (``make own-clock-tree`` with
+``OWN_TOP_LAYOUT`` and ``OWN_TILE_LAYOUT`` set to the export folders), gives::
+
+    clock: latest gen_stage[0].u_est_buf/write_even_q[2]$_DFF_P_/CLK at 546.7 ps
+    clock: earliest gen_stage[7].u_est_buf/u_odd/u_macro/wclk at 451.9 ps
+    FIGURE clock_spread_slow_ps 94.8
+    FIGURE clock_spread_fast_ps 79.7
+    FIGURE clock_insertion_slow_ps 546.7
+
+The earliest sink is a register file that the ECO reported as slowed. Its clock buffers had already been made
+RVT by the clock tree stage's trim, so there was no slower twin, and the ECO's guard printed the register file as
+slowed without a swap. ``make signoff`` had not finished its own checks when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 032)
+     - Run 034
+     - Release 1.1 aim, limit
+   * - Spread at SS, FF (flat)
+     - 99.98, 79.0 ps
+     - 94.8, 79.7 ps
+     - 90 ps, 100 ps
+   * - Insertion delay at SS (flat)
+     - 562.0 ps
+     - 546.7 ps
+     - 580 ps, 600 ps
+   * - Setup at SS: sign-off, flat
+     - +38.4, +37.5 ps
+     - +12.0, -2.76 ps
+     - +30 ps, 0
+   * - Hold at FF: sign-off, flat
+     - +3.6, +2.9 ps
+     - +5.77, +4.75 ps
+     - +5 ps, 0
+   * - Before the ECO: setup, hold, endpoints under 5 ps
+     - +21.41, -21.84 ps, 174
+     - +44.09, -18.48 ps, 291
+     -
+   * - Hold buffers: clock tree stage, global routing, ECO
+     - 7,382, 1,839, not read
+     - 10,495, 1,902, 62
+     -
+   * - Top IR drop, power at the workload
+     - 1.13%, 164.5 mW
+     - 1.22%, 166.07 mW
+     - 2%
+   * - Views against flat timing, worst boundary path
+     - 4.14 ps
+     - 4.50 ps
+     - 10 ps
+
+Run 034 is the first attempt. It met the insertion delay aim and, on sign-off's views, the hold aim, and it is
+not released: the ECO's hold repair cost the setup, the spread is 94.8 ps, and flat timing misses setup.

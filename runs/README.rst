@@ -485,15 +485,15 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not read
    * - `034 <034_release_1_1_make_signoff.rst>`_
      - top
-     - ``make signoff`` from a clean checkout of 6669d84, clock tree balanced at build; routed, ECO in two passes; misses the release 1.1 margins (top sign-off not ended at this entry)
-     - +3.05 (ECO's reading after repair; +44.1 before it)
+     - ``make signoff`` from a clean checkout of 6669d84, clock tree balanced at build; ECO in two passes; tile SIGNOFF PASS, top SIGNOFF FAIL with ``--release`` (faults: own flat timing -2.76 ps setup at SS on the clean copy; record against release 1.0's figures); spread 94.8 ps at SS (flat)
+     - +12.0
      - 0
-     - +5.77 (ECO's reading after repair; -18.5 before it)
+     - +5.8
      - 1.026
      - 0
-     - 0 (router)
+     - 0 (router), 0 in sign-off's routing check; deck: stock rules only
      - not read
-     - not read
+     - 8,020
    * - `035 <035_eco_clock_trim.rst>`_
      - top
      - ECO of the second attempt (clock trim on extracted wires, hold repair with 30 ps of setup room) on a copy of run 034's routed database; stopped in its first reroute by the out-of-memory killer

@@ -37,13 +37,14 @@ unchanged. Between the two releases:
 
 Commit 6669d84 was the first attempt (run 034, `make signoff` from a clean clone at 8 threads). At its clock
 tree stage the spread came to 80.8 ps at SS and 62.3 ps at FF on placed wires, against 93.5 and 83.2 ps for
-release 1.0's flow. On the routed database before the ECO it read 94.5 ps at SS and 74.1 ps at FF (wires
-extracted as in the ECO, the tiles' flops from their views), because the extracted wires made the gated trees
-22 ps faster than the ungated tree against the placed estimate. Before the ECO the top read +44.1 ps of setup at
-SS against release 1.0's +21.4 ps, and -18.5 ps of hold against -21.8 ps. The ECO then met its hold floor
-(+5.8 ps) but left +3.0 ps of setup, because its hold repair, run with no setup margin, buffered the input
-stream's `s_axis_tvalid` ahead of every load (record 034). Run 034 therefore misses release 1.1's setup and
-spread margins and is not released. Release 1.0 stands, and the targets table gives its figures.
+release 1.0's flow, but the extracted wires moved the groups apart again (the gated trees 22 ps more than the
+ungated tree), and flat timing of the final layout gives 94.8 ps at SS and 79.7 ps at FF, with 546.7 ps of
+insertion delay. Before the ECO the top read +44.1 ps of setup at SS against release 1.0's +21.4 ps. The ECO's
+hold repair, run with no setup margin, then buffered the input stream's `s_axis_tvalid` ahead of every load:
+sign-off read +12.0 ps of setup and +5.77 ps of hold, and flat timing -2.76 ps of setup and +4.75 ps of hold.
+The top's sign-off with `--release` failed on its fault check, whose clean run of the own checks failed on that
+flat setup, and on the record check against release 1.0's figures (record 034). Run 034 is not released.
+Release 1.0 stands, and the targets table gives its figures.
 
 ## Targets and results
 
@@ -91,11 +92,10 @@ report, a review or a failing test.
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- Release 1.0's clock spread at SS is 99.98 ps against 100 ps on flat timing (run 032). Release 1.1's tree
-  (records 033 and 034) reads 94.5 ps on the routed database before the ECO, so the 90 ps margin target is not
-  yet met. The trim runs on placed wires, and the extracted wires move the groups by different amounts. A trim by
-  threshold swaps on the routed database, tried on a copy of run 034's database, reached 90.0 ps at SS and
-  74.8 ps at FF. It is the next attempt, and is not in the flow yet.
+- Release 1.0's clock spread at SS is 99.98 ps against 100 ps on flat timing (run 032). The first attempt at
+  release 1.1 gives 94.8 ps (run 034), against the 90 ps aim. The clock tree stage trims on placed wires, and the
+  extracted wires move the groups by different amounts. A trim by threshold swaps on the routed database,
+  tried on a copy of run 034's database, reached 90.0 ps at SS and 75.5 ps at FF on the views (record 035).
 - Setup on release 1.0's routed database fell from +53.7 ps (run 031) to +21.4 ps (run 032) before the ECO.
   The worst path is the input stream's `s_axis_tvalid` into `u_unpack/row[3]`, whose register was clocked
   34.6 ps before the port budgets' reference register at SS (record 034). Run 034 brings it to 20.0 ps and
@@ -108,6 +108,8 @@ report, a review or a failing test.
   second attempt, record 035). On a copy of run 034's routed database it reached 90.0 ps of spread at SS and
   +8.0 ps of hold with +36.4 ps of setup before its reroute, which the out-of-memory killer stopped. It has not
   been through a whole `make signoff`, so main's ECO differs from release 1.0's and is not yet signed off.
+- The ECO's register file guard prints a register file as slowed even where its clock buffers were already RVT
+  and nothing was swapped (run 034, estimate buffer 7's odd register file, the earliest sink at 451.9 ps).
 - The DRC deck runs on a sample of 230 of the top's 1,147 windows, which `signoff` draws by its seed.
 
 ## Using the repository
