@@ -75,9 +75,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/upper_layers_rc.tcl
 # routes again. The margin covers the 2.4 ps that the new route took from one path (run 026) and the 1 ps
 # by which flat timing read a boundary path below the views (runs 026 and 027).
 export ECO_HOLD_MARGIN = 8
-# After the reroute a second pass buffers each endpoint below 6 ps on the views, since flat timing read
-# paths up to 1 ps below them (run 027: +0.38 ps on the views, -0.58 ps flat; run 032: +3.6 and +2.9 ps).
-export ECO_HOLD_FLOOR = 6
+# After the reroute a second pass buffers each endpoint below 8 ps on the views. Flat timing read the paths
+# out of the tiles up to 1.1 ps below the views (run 032: +3.6 and +2.9 ps; run 034: +5.77 and +4.75 ps),
+# and that pass's own reroute took 0.2 ps (run 034: floor 6, result +5.77 ps).
+export ECO_HOLD_FLOOR = 8
 # Liberty allows 320 ps of slope, and drivers above 300 ps get their faster twin. The tile's views allow
 # 150 ps at its data pins, and their drivers get the twin above 140 ps.
 export ECO_SLOPE_LIMIT = 300
