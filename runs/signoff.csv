@@ -13,7 +13,7 @@ tvsr_tile,synth_cells,24596
 tvsr_tile,timed_endpoints,13080
 tvsr_tile,wire_length_um,104966
 tvsr_top,bench_frame_cycles,1.46579e+07
-tvsr_top,cell_area_um2,7752.26
+tvsr_top,cell_area_um2,8019.7
 tvsr_top,core_area_um2,111440
 tvsr_top,die_area_um2,112893
 tvsr_top,excepted_endpoints,2568
