@@ -128,22 +128,31 @@ proc slow_arrival {pin} {
   return [dict get $times slow]
 }
 
-# Units of the tree: name, the pin where its private chain ends, and how its arrival is read
+# Units of the tree: name, the pin where its private chain ends, how its arrival is read, and its instances
+# Register files that share a clock net are one unit, since no buffer clocks one of them alone.
 proc tree_units {} {
   set block [ord::get_db_block]
   set units {}
+  set files {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
     if {$master eq "tvsr_tile"} {
-      lappend units [list $name [$inst findITerm clk] tile]
+      lappend units [list $name [$inst findITerm clk] tile [list $name]]
     } elseif {$master eq "fakeregfile_128x64"} {
-      lappend units [list $name [$inst findITerm wclk] register_file]
+      dict lappend files [[[$inst findITerm wclk] getNet] getName] $inst
     } elseif {[string match ICG* $master]} {
-      lappend units [list $name [$inst findITerm CLK] gated]
+      lappend units [list $name [$inst findITerm CLK] gated [list $name]]
     }
   }
-  lappend units [list ungated [[$block findInst clkbuf_regs_0_clk] findITerm A] ungated]
+  dict for {net insts} $files {
+    set names {}
+    foreach inst $insts {
+      lappend names [$inst getName]
+    }
+    lappend units [list [join $names " + "] [[lindex $insts 0] findITerm wclk] register_file $names]
+  }
+  lappend units [list ungated [[$block findInst clkbuf_regs_0_clk] findITerm A] ungated {}]
   return $units
 }
 
@@ -172,14 +181,18 @@ proc registers_behind {iterm} {
 # Arrival that a unit is trimmed on, at SS: a tile's pin plus the middle of its tree, a register file's pin
 # plus its lead, and the middle of a tree's registers
 proc unit_arrival {unit} {
-  lassign $unit name iterm kind
+  lassign $unit name iterm kind members
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   switch $kind {
     tile {
       return [expr {[slow_arrival $pin] + $::tile_middle}]
     }
     register_file {
-      return [expr {[slow_arrival $pin] + $::lead}]
+      set times {}
+      foreach member $members {
+        lappend times [slow_arrival [get_pins $member/wclk]]
+      }
+      return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $::lead}]
     }
     default {
       set times {}
@@ -193,9 +206,11 @@ proc unit_arrival {unit} {
 }
 
 # Buffers that clock a unit alone, from the sink upward
-# The tree builder's dummy loads, whose outputs drive nothing, do not count as other loads.
-proc private_chain {iterm} {
+# The tree builder's dummy loads, whose outputs drive nothing, and the unit's own instances do not count as
+# other loads.
+proc private_chain {iterm {members {}}} {
   set chain {}
+  lappend members [[$iterm getInst] getName]
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -210,7 +225,7 @@ proc private_chain {iterm} {
     foreach load [$net getITerms] {
       set output [[$load getInst] getFirstOutput]
       set dummy [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
-      if {![$load isOutputSignal] && [$load getInst] ne [$iterm getInst] && !$dummy} {
+      if {![$load isOutputSignal] && [[$load getInst] getName] ni $members && !$dummy} {
         incr loads
       }
     }

@@ -307,7 +307,7 @@ for {set round 1} {$round <= 3} {incr round} {
     [lindex $sorted 0] [lindex $sorted end] $target]
   set round_swaps 0
   foreach unit $units {
-    lassign $unit name iterm kind
+    lassign $unit name iterm kind members
     set error [expr {[dict get $arrivals $name] - $target}]
     if {![info exists unit_swaps($name)]} {
       set unit_swaps($name) 0
@@ -316,7 +316,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set flavor [expr {$error > 0 ? "SL" : "R"}]
-    foreach inst [private_chain $iterm] {
+    foreach inst [private_chain $iterm $members] {
       if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
         continue
       }

@@ -9,6 +9,27 @@ estimate_parasitics -placement
 # Report the tree as the builder left it
 report_clock_budget built
 
+# Put each register file's read clock on the net of its write clock
+# The builder takes the two pins as separate sinks and put a read clock on a neighbour's net in run 034, 17 ps
+# apart at SS. The pins lie 1 um apart on one edge of the macro, and the trim below moves a register file as one
+# unit.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set read [$inst findITerm rclk]
+  set write_net [[$inst findITerm wclk] getNet]
+  if {[$read getNet] ne $write_net} {
+    set old_net [$read getNet]
+    $read disconnect
+    $read connect $write_net
+    puts "cts: [$inst getName] read clock moved from [$old_net getName] to [$write_net getName]"
+    incr joined
+  }
+}
+puts "cts: $joined read clocks joined to their write clock"
+
 # Trim the balance of the built tree
 # The builder balances every branch with whole delay buffers (about 27 ps at SS) by its own estimate, and
 # ended up to 40 ps off at SS (record 033). Each unit of the tree, which is a tile, a register file, a gated
@@ -39,19 +60,21 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Put a delay buffer ahead of a pin, beside the pin's instance
-proc insert_buffer {iterm name} {
+# Put a delay buffer ahead of pins on one net, beside the first pin's instance
+proc insert_buffer {iterms name} {
   set block [ord::get_db_block]
-  set net [$iterm getNet]
+  set net [[lindex $iterms 0] getNet]
   set buffer [odb::dbInst_create $block $::delay_master $name]
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
   $buffer setPlacementStatus PLACED
   set buffer_net [odb::dbNet_create $block "${name}_net"]
   $buffer_net setSigType CLOCK
-  $iterm disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
   return $buffer
 }
 
@@ -70,9 +93,9 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "cts: trim round %d, units from %.1f to %.1f ps at SS, target %.1f ps" $round \
     [lindex $sorted 0] [lindex $sorted end] $target]
   foreach unit $units {
-    lassign $unit name iterm kind
+    lassign $unit name iterm kind members
     set error [expr {[dict get $arrivals $name] - $target}]
-    set chain [private_chain $iterm]
+    set chain [private_chain $iterm $members]
     foreach count {taken put swapped} {
       if {![info exists moves($name,$count)]} {
         set moves($name,$count) 0
@@ -89,8 +112,16 @@ for {set round 1} {$round <= 3} {incr round} {
         }
       }
     } elseif {$error < -14.0 && $moves($name,taken) + $moves($name,put) == 0} {
-      set top [expr {$chain eq {} ? $iterm : [[lindex $chain end] findITerm A]}]
-      set buffer [insert_buffer $top "trim_delaybuf_$changes"]
+      set pins [list $iterm]
+      if {$chain ne {}} {
+        set pins [list [[lindex $chain end] findITerm A]]
+      } elseif {$kind eq "register_file"} {
+        set pins {}
+        foreach member $members {
+          lappend pins [[$block findInst $member] findITerm wclk] [[$block findInst $member] findITerm rclk]
+        }
+      }
+      set buffer [insert_buffer $pins "trim_delaybuf_$changes"]
       set change "[$buffer getName] put on"
       incr moves($name,put)
     }
