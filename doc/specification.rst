@@ -519,15 +519,18 @@ The register files' lead is stated the same way. The clock tree stage's copy of 
 ``wclk`` an insertion delay of 45 ps (``REGISTER_FILE_LEAD``), so the builder clocks them that far ahead of T at
 SS. The lead comes from delay buffers that the register files' branches lack, so it shrinks to about 20 ps at FF.
 With an RVT driver's 40 ps of clock-to-output, that covers most of the 50 ps of hold and 10 ps of uncertainty,
-and the repair at the clock tree stage buffers the inputs that are still short.
+and the repair at the clock tree stage buffers the inputs that are still short. The builder takes ``rclk`` and
+``wclk`` as two sinks and may put them on different nets (three read clocks landed on a neighbour's net in run
+034), so the stage moves each read clock to its write clock's net before the trim. The two pins lie 1 um apart.
 
 The builder balances each branch with whole delay buffers of about 27 ps at SS, on its own estimate, and the
 long-wire repair that follows it adds buffers on some branches, so the built tree was up to 40 ps off at SS
-(record 033). The clock tree stage then trims it with the placed wires. Each unit, which is a tile, a register
-file, a clock gate's tree or the ungated register tree, is moved toward the median of all units on the buffers
-that clock it alone. A unit more than 14 ps off gets one delay buffer taken off or put on, and one more than
+(record 033). The clock tree stage then trims it with the placed wires. Each unit, which is a tile, the register
+files on one clock net, a clock gate's tree or the ungated register tree, is moved toward the median of all units
+on the buffers that clock it alone. Register files that share a net are one unit, because no buffer clocks one
+of them alone. A unit more than 14 ps off gets one delay buffer taken off or put on, and one more than
 4 ps off gets up to three of those buffers swapped to another threshold voltage (RVT is about 8 ps slower at SS,
-SLVT a few ps faster). A unit that shares its last buffer with a neighbour can only be moved by a buffer put on.
+SLVT a few ps faster).
 The leaves of the ungated tree are then trimmed the same way, since its upper levels leave them about 60 ps
 apart. A leaf more than 12 ps early against the tree's middle is made RVT, and one more than 12 ps late SLVT.
 Every change is logged with the error that it answers, and the stage reports each group before and after
@@ -542,7 +545,7 @@ Every change is logged with the error that it answers, and the stage reports eac
    * - register files' lead below T
      - 45 ps
      - 20 ps
-   * - a register file's trim tolerance (shared last buffer)
+   * - a register file's trim tolerance
      - 12 ps
      - 8 ps
    * - top registers above T (ungated tree after the leaf trim)
@@ -557,7 +560,8 @@ Every change is logged with the error that it answers, and the stage reports eac
 
 The tiles' flops lie within 25 ps of T at SS (half their own tree's 31 ps span plus a unit's tolerance), so
 they fall inside the top registers' band. At the clock tree stage of record 033 the spread came to 80.8 ps at SS
-and 62.3 ps at FF, against 118.6 and 84.0 ps as built.
+and 62.3 ps at FF, against 118.6 and 84.0 ps as built. With the register files trimmed by clock net it came to
+73.1 and 58.2 ps on the same placement, and the register files spanned 22 ps at SS instead of 41 ps (record 036).
 
 The tree builder clusters a leaf's registers within about 50 um, yet one pclk leaf of run 026 also drove two
 registers 75 um away, whose clock pins saw 64.3 ps of slew at TT against the 60 ps that sign-off allows. A leaf

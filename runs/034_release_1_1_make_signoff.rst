@@ -24,7 +24,7 @@ The stage reproduced variant E of record 033 exactly at 8 threads (25 unit chang
     clock budget: trimmed fast flops 358.5 to 411.7, register files 20.1 ps ahead of the ungated registers, spread 62.3 ps
     cts: gen_stage\[0\].u_tile clock pin with 20.8 ps of slew
 
-The tile clock pins saw 18.9 to 24.0 ps of slew at SS. Global routing had no overflow (``Total 8456063
+The tile clock pins saw 18.9 to 24.4 ps of slew at SS. Global routing had no overflow (``Total 8456063
 557714 6.60% 0 / 0 / 0``) and detailed routing ended with no violation after about 50 min.
 
 Routed tree against the placed estimate

@@ -505,6 +505,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not run
      - not read
      - not read
+   * - `036 <036_register_file_units.rst>`_
+     - top
+     - clock tree stage alone on a copy of run 034's placement, third attempt (register files trimmed by clock net, read clocks joined to their write clock's net): 73.1 ps of spread at SS on placed wires against 80.8 ps; global route without overflow
+     - -22.8 (stage's repair, placed wires)
+     - not read
+     - +10.0 (stage's repair, placed wires)
+     - 1.026
+     - 0
+     - not run
+     - not read
+     - not read
+   * - `037 <037_release_1_1_candidate.rst>`_
+     - top
+     - ``make signoff`` from a clean checkout of c2336ee (the three attempts together); in progress
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

@@ -32,8 +32,11 @@ unchanged. Between the two releases:
   is balanced at the midpoint of its flops' insertion delays. A logged trim of at most one delay buffer and three
   threshold swaps a unit, and one swap a leaf of the ungated tree, follows the builder (specification, clock
   tree and power; record 033).
-- The routed ECO aims at 8 ps of hold and buffers what its reroute leaves below 6 ps, and its spread guard
-  works to 90 ps.
+- The routed ECO aims at 8 ps of hold and keeps 30 ps of setup in its first pass, buffers what its reroute
+  leaves below 8 ps, trims the clock units and leaves again by threshold swaps on the extracted wires, and its
+  spread guard works to 90 ps (record 035).
+- Register files that share a clock net are trimmed as one unit, and each read clock is put on its write
+  clock's net before the trim (record 036).
 
 Commit 6669d84 was the first attempt (run 034, `make signoff` from a clean clone at 8 threads). At its clock
 tree stage the spread came to 80.8 ps at SS and 62.3 ps at FF on placed wires, against 93.5 and 83.2 ps for
@@ -45,6 +48,14 @@ sign-off read +12.0 ps of setup and +5.77 ps of hold, and flat timing -2.76 ps o
 The top's sign-off with `--release` failed on its fault check, whose clean run of the own checks failed on that
 flat setup, and on the record check against release 1.0's figures (record 034). Run 034 is not released.
 Release 1.0 stands, and the targets table gives its figures.
+
+The second attempt (ECO only) took the spread from 94.5 to 90.0 ps at SS on a copy of run 034's routed database
+and kept 30 ps of setup through its first hold pass, but its reroute was stopped by the out-of-memory killer
+(record 035). The third attempt trims the register files by clock net at the clock tree stage, which gave 73.1 ps
+at SS and 58.2 ps at FF on run 034's placement against 80.8 and 62.3 ps (record 036). Commit c2336ee carries all
+three, and run 037 is its `make signoff` from a clean clone at 8 threads. The top's recorded cell area was renewed
+from run 034 before it (8,019.7 um2), since the clock tree stage's hold buffers add 3.4% to release 1.0's; the
+other recorded figures are release 1.0's until that run.
 
 ## Targets and results
 
@@ -95,7 +106,8 @@ report, a review or a failing test.
 - Release 1.0's clock spread at SS is 99.98 ps against 100 ps on flat timing (run 032). The first attempt at
   release 1.1 gives 94.8 ps (run 034), against the 90 ps aim. The clock tree stage trims on placed wires, and the
   extracted wires move the groups by different amounts. A trim by threshold swaps on the routed database,
-  tried on a copy of run 034's database, reached 90.0 ps at SS and 75.5 ps at FF on the views (record 035).
+  tried on a copy of run 034's database, reached 90.0 ps at SS and 75.5 ps at FF on the views (record 035). The
+  third attempt's routed figures come from run 037.
 - Setup on release 1.0's routed database fell from +53.7 ps (run 031) to +21.4 ps (run 032) before the ECO.
   The worst path is the input stream's `s_axis_tvalid` into `u_unpack/row[3]`, whose register was clocked
   34.6 ps before the port budgets' reference register at SS (record 034). Run 034 brings it to 20.0 ps and
@@ -106,8 +118,10 @@ report, a review or a failing test.
 - Run 034's ECO ran its first hold pass with no setup margin, which cost 41 ps of setup on the input stream.
   The flow on main now keeps 30 ps of setup in that pass and trims the clock again on the extracted wires (the
   second attempt, record 035). On a copy of run 034's routed database it reached 90.0 ps of spread at SS and
-  +8.0 ps of hold with +36.4 ps of setup before its reroute, which the out-of-memory killer stopped. It has not
-  been through a whole `make signoff`, so main's ECO differs from release 1.0's and is not yet signed off.
+  +8.0 ps of hold with +36.4 ps of setup before its reroute, which the out-of-memory killer stopped. Main's
+  clock tree stage and ECO differ from release 1.0's and are signed off only once run 037 passes.
+- Flat timing reads hold on the paths out of the tiles about 1 ps below the views (run 034: +4.75 against
+  +5.77 ps), so the ECO's second pass now buffers every endpoint below 8 ps instead of 6 ps.
 - The ECO's register file guard prints a register file as slowed even where its clock buffers were already RVT
   and nothing was swapped (run 034, estimate buffer 7's odd register file, the earliest sink at 451.9 ps).
 - The DRC deck runs on a sample of 230 of the top's 1,147 windows, which `signoff` draws by its seed.
