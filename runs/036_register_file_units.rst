@@ -80,6 +80,11 @@ The median of the units moved up by 4.6 ps, because the register files now count
 more tiles received a delay buffer in the first round. Every unit stays within its bound of one delay buffer and
 three swaps.
 
+Global routing of the change's database (the flow's ``do-grt`` target, 4 threads) ended without overflow
+(``Total 8456062 556427 6.58% 0 / 0 / 0``). Its hold repair added 1,737 buffers against run 034's 1,902, and the
+worst setup on the router's parasitics stayed on the same scan hop (-81.3 against -81.7 ps, into
+``gen_stage[5].u_est_buf/write_even_q[52]``), as in every top run before the routed extraction.
+
 What is open
 ------------
 

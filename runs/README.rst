@@ -507,7 +507,7 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not read
    * - `036 <036_register_file_units.rst>`_
      - top
-     - clock tree stage alone on a copy of run 034's placement, third attempt (register files trimmed by clock net, read clocks joined to their write clock's net): 73.1 ps of spread at SS on placed wires against 80.8 ps; global route without overflow
+     - clock tree stage alone on a copy of run 034's placement, third attempt (register files trimmed by clock net, read clocks joined to their write clock's net): 73.1 ps of spread at SS on placed wires against 80.8 ps; global route without overflow, 1,737 hold buffers there against 1,902
      - -22.8 (stage's repair, placed wires)
      - not read
      - +10.0 (stage's repair, placed wires)
