@@ -2,10 +2,81 @@
 =======================================================================
 
 Run 037 is ``make signoff`` in a fresh clone of commit c2336ee with an empty build folder, at 8 threads
-(``FLOW_THREADS=8 JOBS=8``), started at 20:08. It carries the three attempts at release 1.1's margins: the clock
-tree balanced at build (record 033, run 034), the ECO's trim on the extracted wires with 30 ps of setup kept in
-its first hold pass (record 035), and the register files trimmed by clock net (record 036). The ECO's second
-pass buffers every endpoint below 8 ps of hold, against 6 ps in run 034. The top's recorded cell area was
-renewed from run 034's sign-off before the run.
+(``FLOW_THREADS=8 JOBS=8``; sign-off at its default of 6 jobs), started at 20:08. It carries the three attempts at
+release 1.1's margins: the clock tree balanced at build (record 033, run 034), the ECO's trim on the extracted
+wires with 30 ps of setup kept in its first hold pass (record 035), and the register files trimmed by clock net
+(record 036). The ECO's second pass buffers every endpoint below 8 ps of hold, against 6 ps in run 034. The top's
+recorded cell area was renewed from run 034's sign-off before the run, and the rest of ``runs/signoff.csv`` was
+release 1.0's.
 
-The run had not finished when this record was written.
+Tile
+----
+
+The tile's flow is release 1.0's. Its sign-off with ``--release`` ran beside the top's flow::
+
+    PASS  faults       1 of 1 items passed, 80 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS tvsr_tile: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+
+Clock tree stage and routing
+----------------------------
+
+The top's clock tree stage reproduced record 036's trial exactly at 8 threads (3 min 53 s)::
+
+    cts: 3 read clocks joined to their write clock
+    cts: trimmed register_file   14 units from 582.0 to 601.9 ps at SS
+    cts: 40 trim changes
+    clock budget: final slow flops 552.9 to 609.3, register files 43.7 ps ahead of the ungated registers, spread 73.1 ps
+    clock budget: final fast flops 360.0 to 414.0, register files 19.2 ps ahead of the ungated registers, spread 58.2 ps
+
+Its repair added 10,219 hold buffers, and the tile clock pins saw 18.5 to 24.4 ps of slew at SS. Global routing
+ended without overflow (``Total 8456062 556427 6.58% 0 / 0 / 0``, 1,737 hold buffers, 19 min 49 s), and detailed
+routing with no violation after 43 min 34 s (peak 23.5 GB).
+
+Routed tree before and after the ECO's trim
+-------------------------------------------
+
+The clock budget on the routed database with the ECO's extracted wires, before the ECO (the same report as
+record 034's, run by hand on ``5_3_fillcell.odb`` with ``5_4_eco_before.spef``)::
+
+    clock budget: 5_3_fillcell.odb slow ungated          2330    504.8   529.3   563.2
+    clock budget: 5_3_fillcell.odb slow register_files     18    463.5   476.1   489.4
+    clock budget: 5_3_fillcell.odb slow tile_flops         16    488.3   521.0   544.8
+    clock budget: 5_3_fillcell.odb slow gated            9917    466.7   499.6   534.9
+    clock budget: 5_3_fillcell.odb slow flops 466.7 to 563.2, register files 53.3 ps ahead of the ungated registers, spread 99.7 ps
+    clock budget: 5_3_fillcell.odb fast flops 291.8 to 372.9, register files 24.7 ps ahead of the ungated registers, spread 81.2 ps
+
+The register files now span 26 ps at SS on the extracted wires, against 42 ps in run 034, but the ungated tree
+spans 58 ps and its latest registers came 16 ps later than in run 034 (563.2 against 546.9 ps). The clock tree
+stage's trim had set the ungated tree 7.7 ps later than in run 034 on the placed wires, and the extracted wires
+moved it less than the other groups, as in run 034. The spread before the ECO was therefore 99.7 ps at SS,
+against 94.5 ps in run 034.
+
+The ECO's register file guard made ten register files RVT and kept six that share their buffer, its leaf guard
+made 83 leaves RVT, and the trim then made 306 leaf swaps and no unit swap::
+
+    eco: latest clock arrival 563.2 ps at the slow corner
+    eco: 10 register files clocked later
+    eco: 83 leaf buffers clocked later
+    eco: clock trim round 1, units from 489.0 to 548.8 ps at SS, target 522.1 ps
+    eco: 0 unit swaps and 306 leaf swaps in the clock trim
+    clock budget: trimmed slow flops 475.2 to 563.2, register files 38.9 ps ahead of the ungated registers, spread 88.1 ps
+    clock budget: trimmed fast flops 307.6 to 389.4, register files 22.5 ps ahead of the ungated registers, spread 81.8 ps
+
+ECO
+---
+
+Before the ECO the top read +42.45 ps of setup and -19.55 ps of hold. The data swaps left +36.90 and -16.40 ps,
+and the first pass, with 30 ps of setup kept, reached its 8 ps margin with 13 hold buffers, against 48 in run
+034::
+
+    eco: pass 1, hold slack -16.40 ps, inserting buffers
+        final |       0 |      13 |            0 |    +0.0% |   8.002 |   0.000 | u_network/gen_line[5].line[493]$_DFF_P_/D
+    worst slack min 3.16
+    eco: pass 2, hold slack 3.16 ps, inserting buffers
+    eco: 45 delay buffers added
+
+The reroute took hold back to +3.16 ps, and the second pass put a delay buffer on each of the 45 endpoints below
+the new 8 ps floor.
+
+The run had not finished when this part of the record was written.
