@@ -77,6 +77,42 @@ and the first pass, with 30 ps of setup kept, reached its 8 ps margin with 13 ho
     eco: 45 delay buffers added
 
 The reroute took hold back to +3.16 ps, and the second pass put a delay buffer on each of the 45 endpoints below
-the new 8 ps floor.
+the new 8 ps floor. Its own reroute took 1.5 ps of that back, and the ECO ended at 23:47::
 
-The run had not finished when this part of the record was written.
+    eco: after repair
+    worst slack max 36.79
+    worst slack min 6.50
+    u_network/gen_line[6].line[165]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  313.04  319.54    6.50 (MET)
+
+No driver was left over the slope limits, and the final database was written at 00:04.
+
+Flat timing
+-----------
+
+The own clock tree and flat timing checks were run by hand on the exported layout as soon as the export was
+written (``make own-clock-tree own-flat-timing`` with ``OWN_TOP_LAYOUT`` and ``OWN_TILE_LAYOUT`` set to the export
+folders and ``OWN_BUILD`` outside the run's build folder), beside the top's sign-off::
+
+    clock: 38217 flop clock pins and 36 register file clock pins on clk
+    clock: latest gen_stage[0].u_est_buf/write_even_q[45]$_DFF_P_/CLK at 559.3 ps
+    clock: earliest u_network/gen_line[2].line[503]$_DFF_P_/CLK at 474.5 ps
+    FIGURE clock_spread_slow_ps 84.7
+    FIGURE clock_spread_fast_ps 78.9
+    FIGURE clock_insertion_slow_ps 559.3
+    FIGURE flat_setup_slack_slow_ps 27.9
+    FIGURE model_setup_slack_slow_ps 38.33
+    FIGURE flat_hold_slack_fast_ps 6.5
+    FIGURE model_hold_slack_fast_ps 6.5
+    PASS flat timing
+
+The spread is 84.7 ps at SS and 78.9 ps at FF, and the insertion delay 559.3 ps, inside release 1.1's aims of 90 ps
+and 580 ps. The ends are now a register of estimate buffer 0's write path and an ungated register of the
+network's delay line 2. No register file is at either end. Hold is +6.5 ps at FF on flat timing and on the views
+alike, on the same delay line register.
+
+The boundary paths agree within 4.40 ps (setup into the tiles at SS). The worst setup path differs by 10.4 ps,
+but it is no boundary path: it is the input stream's ``s_axis_tvalid`` into ``u_unpack/row[3]``, as in runs 032
+and 034, and its budget counts from the register nearest the mean clock arrival (``at_mean_arrival`` in the
+constraints). On flat timing the tiles' flops are registers of the design and join that mean, and on the views
+they do not. The reference registers of the two sessions were not printed, so how much of the 10.4 ps this
+explains was not measured.
