@@ -106,8 +106,8 @@ folders and ``OWN_BUILD`` outside the run's build folder), beside the top's sign
     PASS flat timing
 
 The spread is 84.7 ps at SS and 78.9 ps at FF, and the insertion delay 559.3 ps, inside release 1.1's aims of 90 ps
-and 580 ps. The ends are now a register of estimate buffer 0's write path and an ungated register of the
-network's delay line 2. No register file is at either end. Hold is +6.5 ps at FF on flat timing and on the views
+and 580 ps. The ends are now a register of estimate buffer 0's write path and a register of the
+network's delay line 2, behind its clock gate. No register file is at either end. Hold is +6.5 ps at FF on flat timing and on the views
 alike, on the same delay line register.
 
 The boundary paths agree within 4.40 ps (setup into the tiles at SS). The worst setup path differs by 10.4 ps,
