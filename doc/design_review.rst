@@ -194,15 +194,15 @@ run for the review.
        register files' trim tolerance, the top registers' band and an allowance for routing. The lead is set
        from it (45 ps at SS, about 20 ps at FF), with hold buffers at the macro inputs as the fallback. The
        ECO's own spread limit follows (90 ps with a margin of 10 ps).
-     - own clock tree check at SS and FF
+     - own clock tree check at SS and FF (run 037: 84.7 and 78.9 ps)
    * - R3
      - Hold of +5 ps with the ECO aiming at 5 ps and a floor of 3 ps contradicts itself, since the reroute and
        the views take up to 3.4 ps.
      - serious
-     - The ECO aims at 8 ps and buffers what the reroute leaves below 6 ps. The record gives the worst hold and
-       the endpoints under 5 ps before the ECO, and the hold buffers of the clock tree stage and the ECO, against
-       run 032.
-     - sign-off hold at FF, own flat timing
+     - The ECO aims at 8 ps and buffers what the reroute leaves below 8 ps (6 ps in run 034, which then read
+       +4.75 ps on flat timing). The record gives the worst hold and the endpoints under 5 ps before the ECO, and
+       the hold buffers of the clock tree stage and the ECO, against run 032.
+     - sign-off hold at FF, own flat timing (run 037: +6.5 ps on both)
    * - R4
      - The plan demanded the margins even after three recorded attempts, which its fallback allows to stand.
      - minor
