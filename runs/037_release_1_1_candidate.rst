@@ -116,3 +116,71 @@ and 034, and its budget counts from the register nearest the mean clock arrival 
 constraints). On flat timing the tiles' flops are registers of the design and join that mean, and on the views
 they do not. The reference registers of the two sessions were not printed, so how much of the 10.4 ps this
 explains was not measured.
+
+Before and after
+----------------
+
+The "release 1.0" column takes the figures before the ECO from the clean rebuild of a885c01 (record 034), since
+run 032 kept no database, and the rest from run 032.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 032)
+     - Run 034
+     - Run 037
+     - Release 1.1 aim, limit
+   * - Spread at SS, FF (flat)
+     - 99.98, 79.0 ps
+     - 94.8, 79.7 ps
+     - 84.7, 78.9 ps
+     - 90 ps, 100 ps
+   * - Insertion delay at SS (flat)
+     - 562.0 ps
+     - 546.7 ps
+     - 559.3 ps
+     - 580 ps, 600 ps
+   * - Setup at SS: sign-off, flat
+     - +38.4, +37.5 ps
+     - +12.0, -2.76 ps
+     - +38.2, +27.9 ps
+     - +30 ps by sign-off, 0
+   * - Hold at FF: sign-off, flat
+     - +3.6, +2.9 ps
+     - +5.77, +4.75 ps
+     - +6.5, +6.5 ps
+     - +5 ps, 0
+   * - Before the ECO: setup, hold, endpoints under 5 ps of hold
+     - +21.41, -21.84 ps, 174
+     - +44.09, -18.48 ps, 291
+     - +42.45, -19.55 ps, 246
+     -
+   * - Hold buffers: clock tree stage, global routing, ECO
+     - 7,382, 1,839, not read
+     - 10,495, 1,902, 62
+     - 10,219, 1,737, 58
+     -
+   * - Cells made RVT by the ECO's data swaps
+     - 133
+     - 517
+     - 484
+     -
+   * - Top power at the workload (clock network)
+     - 164.5 mW (not kept)
+     - 166.07 mW (17.55 mW)
+     - 165.78 mW (17.32 mW)
+     - none
+   * - Top IR drop, VDD and VSS
+     - 1.13%, 1.13%
+     - 1.22%, 1.22%
+     - 1.22%, 1.24%
+     - 2% at the top
+   * - Top cell area
+     - 7,752.3 um2
+     - 8,019.7 um2
+     - 7,990.3 um2
+     -
+
+The endpoints under 5 ps were counted on the routed database before the ECO, with the ECO's own budgets and
+extracted wires (``find_timing_paths -path_delay min -slack_max 5``, one path an endpoint).
