@@ -51,29 +51,33 @@ Clock
 
 ``clk`` must enter at the southwest corner, where its pin is. Every flop and macro is specified at no more than
 600 ps of insertion delay from that pin and within 100 ps of each other, so that the block lines up with its
-neighbours in the display pipeline. Flat timing of run 032 (both netlists and their parasitics) gives:
+neighbours in the display pipeline. Flat timing of run 037 (release 1.1, both netlists and their parasitics)
+gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Latest arrival
+     - Earliest arrival
      - Spread
    * - SS
-     - 562.0 ps
-     - 99.98 ps
+     - 559.3 ps
+     - 474.5 ps
+     - 84.7 ps
    * - FF
-     - 386.0 ps
-     - 79.0 ps
+     - 385.8 ps
+     - 306.9 ps
+     - 78.9 ps
 
-The spread at SS meets the 100 ps limit with no margin. It runs from a register of estimate buffer 0's write
-path (562.0 ps) to a flop inside tile 3 (462.0 ps).
+The latest sink at both corners is a register of estimate buffer 0's write path and the earliest a register of
+the network's delay line 2. Release 1.0 (run 032) gave 562.0 ps and 99.98 ps at SS and 79.0 ps of spread at FF.
 
-The register files are clocked ahead of the registers on purpose, to cover their 50 ps of hold. Each tile's
-``clk`` pin is driven by a BUFx12f beside it, which gave 20.3 to 22.8 ps of slew at SS in run 032, and the tile views
-state the tile's insertion delay at 22 ps of clock slew. The tile is timed at up to 60 ps at its clock pin,
-the budget of the specification's timing split. ``pclk`` enters on the west edge with the APB ports and is
-asynchronous to ``clk``.
+The register files are clocked ahead of the registers on purpose, to cover their 50 ps of hold (38.9 ps ahead of
+the ungated registers' mean at SS and 22.5 ps at FF on the ECO's reading after its clock trim, run 037). Each tile's ``clk`` pin is driven by a BUFx12f beside it, which gave 17.5 to 23.9
+ps of slew at SS on run 037's final database, and the tile views state the tile's insertion delay at 22 ps of
+clock slew. The tile is timed at up to 60 ps at its clock pin, the budget of the specification's timing split.
+``pclk`` enters on the west edge with the APB ports and is asynchronous to ``clk``.
 
 The port budgets count from the registers' mean clock arrival at each corner. Give the block its clock with the
 same latency as the neighbours that the budgets assume, or shift the budgets by the difference.
@@ -134,8 +138,9 @@ the block hold only its own supply straps.
 
 The static IR drop limit of 3% a rail is shared: 1% for the tile and 2% for the top, because their drops add.
 The top's figure assumes that each rail is fed by bumps on a 50 um grid, with 16 um pads over the M9 straps, as
-``power.sources`` in ``signoff/tvsr_top.toml`` lists them. A coarser bump pattern raises the drop. Run 032 gave
-0.19% in the tile and 1.13% at the top on each rail, 1.32% in all. The macros are placed where their halo edges
+``power.sources`` in ``signoff/tvsr_top.toml`` lists them. A coarser bump pattern raises the drop. Run 037 gave
+0.19% in the tile and 1.22% (VDD) and 1.24% (VSS) at the top, 1.43% in all (run 032: 1.13% at the top on each
+rail). The macros are placed where their halo edges
 lie about 1.8 um from the nearest pair of M5 straps, because the rows beside a macro reach a strap only along
 their M1 and M2 rails. Run 031, with up to 5.3 um of rail between a row end and its strap, gave 2.16% at the top.
 
@@ -149,12 +154,13 @@ rest on the register file's typical-only model and are estimates.
    * - Level
      - Total
      - Of which
-   * - tile (run 032)
+   * - tile (runs 032 and 037)
      - 11.2 mW
      - clock 3.8 mW, leakage 0.08 mW
-   * - top (run 032)
-     - 164.5 mW
-     - eight tiles at 11.2 mW each and 18 register files at 2.0 mW each (not split further)
+   * - top (run 037)
+     - 165.8 mW
+     - eight tiles at 11.2 mW each, 18 register files at 2.0 mW each, and 17.3 mW in the top's own clock
+       network (run 032: 164.5 mW, its clock network not kept)
 
 
 Hand-off views
@@ -212,9 +218,9 @@ the SDF conditions ``early`` and ``late``, because OpenSTA keeps only one of two
 type. Each data pin carries a ``max_transition`` of 150 ps and ``clk`` one of 60 ps, the budgets of the
 specification's timing split, and the tile is signed off across those slews. Drive the pins within them.
 
-On run 032's layouts the top timed on these views agreed with flat timing within 4.14 ps on every path into
-and out of the tiles at SS and FF, where the views written by ``write_timing_model`` differed by up to 52.5 ps
-(records 024 and 032).
+On run 037's layouts the top timed on these views agreed with flat timing within 4.40 ps on every path into
+and out of the tiles at SS and FF (run 032: 4.14 ps), where the views written by ``write_timing_model`` differed
+by up to 52.5 ps (records 024, 032 and 037).
 
 
 What was not checked

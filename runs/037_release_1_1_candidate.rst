@@ -84,7 +84,27 @@ the new 8 ps floor. Its own reroute took 1.5 ps of that back, and the ECO ended 
     worst slack min 6.50
     u_network/gen_line[6].line[165]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  313.04  319.54    6.50 (MET)
 
-No driver was left over the slope limits, and the final database was written at 00:04.
+No driver was left over the slope limits, and the final database was written at 00:04. Its picture is
+``runs/tvsr_top_layout.png`` (``make picture`` with ``PICTURE_DB`` set to run 037's ``6_final.odb``).
+
+Sign-off
+--------
+
+The top's sign-off with ``--release`` started at 00:08, with ``runs/signoff.csv`` as committed before the run::
+
+    PASS  slack        42 of 42 items passed, 2379 s
+    PASS  ir           2 of 2 items passed, 2596 s
+    PASS  drc          3 of 3 items passed, 3291 s
+    PASS  routing      6 of 6 items passed, 3599 s
+    PASS  faults       6 of 6 items passed, 1448 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tvsr_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Sign-off read +38.2 ps of setup at SS and +6.5 ps of hold at FF, 1.22% of IR drop on VDD and 1.24% on VSS, and
+165.78 mW at the workload, of which 17.32 mW is the top's own clock network. The same figures were then recorded
+into ``runs/signoff.csv`` by ``signoff run signoff/tvsr_top.toml --record --only slack,power,placement,routing``
+on the run's build, in a second clone, beside the sign-off (and likewise for the tile, whose figures came out as
+recorded).
 
 Flat timing
 -----------
