@@ -1,5 +1,5 @@
-037: release 1.1 candidate, make signoff of the three attempts together
-=======================================================================
+037: release 1.1, make signoff of the three attempts together
+=============================================================
 
 Run 037 is ``make signoff`` in a fresh clone of commit c2336ee with an empty build folder, at 8 threads
 (``FLOW_THREADS=8 JOBS=8``; sign-off at its default of 6 jobs), started at 20:08. It carries the three attempts at
@@ -136,6 +136,39 @@ and 034, and its budget counts from the register nearest the mean clock arrival 
 constraints). On flat timing the tiles' flops are registers of the design and join that mean, and on the views
 they do not. The reference registers of the two sessions were not printed, so how much of the 10.4 ps this
 explains was not measured.
+
+Own checks and hand-off
+-----------------------
+
+The own checks of ``make signoff`` followed the top's sign-off and gave the figures of the hand runs above::
+
+    PASS reset bench
+    PASS scan tvsr_tile
+    PASS scan tvsr_top
+    PASS clock tree at slow
+    PASS clock tree at fast
+    PASS flat timing
+    FIGURE top_slvt_percent 17.23
+    FIGURE design_slvt_percent 22.68
+    PASS threshold share
+    PASS floorplan figures
+    PASS own checks
+    handoff: views of both levels in /var/cache/tvsr/ms036/build/handoff
+    PASS make signoff
+
+The build folder of the run's clone was named ``ms036`` when it was made. ``make signoff`` ended at 02:12, 6 h 4 min
+after it started, so commit c2336ee is release 1.1.
+
+Attempts
+--------
+
+Of the three attempts, the first (balance at build, run 034) brought the placed spread to 80.8 ps but lost it
+again on the extracted wires (94.8 ps flat). The second (the ECO's trim on the extracted wires and setup room in
+its hold repair, record 035) is what brings the routed spread under the aim: in run 037 the guards and the trim
+took it from 99.7 to 88.1 ps on the views, and flat timing reads 84.7 ps. The third (register files by clock net,
+record 036) narrowed the register files from 42 to 26 ps at SS on the extracted wires and moved them off the
+early end, but the ungated tree's late end grew by 16 ps before the ECO, so it did not narrow the routed spread
+by itself.
 
 Before and after
 ----------------

@@ -518,14 +518,14 @@ on the tile's timing views and on the register file's typical-only model, so the
      - not read
    * - `037 <037_release_1_1_candidate.rst>`_
      - top
-     - ``make signoff`` from a clean checkout of c2336ee (the three attempts together), release 1.1; SIGNOFF PASS with ``--release`` at both levels; spread 84.7 ps at SS and 78.9 ps at FF (flat), hold +6.5 ps at FF
+     - ``make signoff`` from a clean checkout of c2336ee (the three attempts together), release 1.1; SIGNOFF PASS with ``--release`` at both levels, every own check passes (PASS make signoff); spread 84.7 ps at SS and 78.9 ps at FF (flat), hold +6.5 ps at FF
      - +38.2
      - 0
      - +6.5
      - 1.026
      - 0
      - 0 (router), 0 in sign-off's routing check; deck: stock rules only
-     - not read
+     - 46,361
      - 7,990
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route

@@ -16,8 +16,8 @@ up the middle to the tiles that they feed.
 
 Release 1.1 is commit c2336ee, the commit of run 037, a `make signoff` from a clean clone at 8 threads with the
 release bars. Both levels give SIGNOFF PASS with `--release`, each planted fault caught (one at the tile, six at
-the top). The run's own checks and `make handoff` had not finished when this was written; the own clock tree and
-flat timing checks, run by hand on its export, pass. `runs/signoff.csv` holds that run's figures. The RTL is
+the top), every own check passes, and `make handoff` of the same build wrote the hand-off views (PASS make
+signoff, 6 h 4 min). `runs/signoff.csv` holds that run's figures. The RTL is
 release 1.0's (frozen at 5f9fbdd), and so is the tile's flow.
 
 Release 1.1 rebuilds the top's clock tree so that the stage that builds it also balances it, with margin on the
@@ -69,7 +69,7 @@ paths through the macros as estimates. Every figure comes from run 037 (commit c
 | Port budgets | 450 ps in, 400 ps out, APB 2.0 ns | in the constraints; sign-off's port and constrained checks pass | sign-off |
 | Insertion delay from the corner, skew | 600 ps, 100 ps | 559.3 ps; spread 84.7 ps at SS and 78.9 ps at FF (flat) | own-clock-tree |
 | Clock slew at clock pins | sign-off's 60 ps | every clock pin within 60 ps (sign-off's clocks check); tile clock pins 17.5 to 23.9 ps at SS | sign-off |
-| SLVT share of cells | 28% | tile 23.9%, top 18.2%, whole design 22.9% | own-threshold |
+| SLVT share of cells | 28% | tile 23.9%, top 17.2%, whole design 22.7% | own-threshold |
 | Tile utilization | 58% final | 57.4% after routing | own-floorplan |
 | Outline | tile 6,700 um2, top 118,000 um2 | tile 6,688.1 um2, top 112,892.6 um2 (sign-off's goals check) | sign-off |
 | Channels between tiles | 12 um | 9.72 um (die 368.1 x 306.7 um, 1.200:1; tile 101.5 x 65.9 um, 1.541:1) | own-floorplan |
@@ -85,8 +85,8 @@ paths through the macros as estimates. Every figure comes from run 037 (commit c
 ## Size
 
 Synthesis gives 24,596 cells a tile (3,280 flops) and about 33,000 of the top's own, about 230,000 in all
-against the planned 206,000. After routing, run 032 holds 26,631 cells in each tile and 43,536 in the top,
-256,584 in all (own-threshold's count, tap and end cells left out). `ITERATIONS` stays at 8, because
+against the planned 206,000. After routing, run 037 holds 26,631 cells in each tile and 46,361 in the top,
+259,409 in all (own-threshold's count, tap and end cells left out). `ITERATIONS` stays at 8, because
 the requirements fix eight tiles and 18 macros, and seven iterations would drop a tile and two macros. The top's
 own logic is the main excess over the plan: the feeder's exact filters take about 7,300 cells and the two
 418-bit copies of the configuration about 5,400.
