@@ -168,7 +168,8 @@ its hold repair, record 035) is what brings the routed spread under the aim: in 
 took it from 99.7 to 88.1 ps on the views, and flat timing reads 84.7 ps. The third (register files by clock net,
 record 036) narrowed the register files from 42 to 26 ps at SS on the extracted wires and moved them off the
 early end, but the ungated tree's late end grew by 16 ps before the ECO, so it did not narrow the routed spread
-by itself.
+by itself. After the ECO's trim the views read 88.1 ps, against 90.0 ps for the second attempt alone on run 034's
+database (record 035).
 
 Before and after
 ----------------
