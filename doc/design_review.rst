@@ -208,3 +208,70 @@ run for the review.
      - minor
      - A margin that three attempts miss is recorded with its best figure and cause.
      - README and run records
+
+
+Review of the release 1.2 power plan
+------------------------------------
+
+The plan for release 1.2, the top's own power cut at its cause starting with the network's delay lines, with
+the testbench locked, was reviewed against the requirements, the released RTL, scripts and configurations and
+record 037, by the same rules. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - New tests were to go into a new bench file, such as a checker bound into a module. The bench may not
+       reach inside ``dut``, a file that the locked bench does not instantiate is never built, and the top
+       already has the twelve runs that ``signoff`` allows, so no such test could catch the two tile survivors,
+       which change internal state only.
+     - serious
+     - A check on internal state is a further run at the tile or an assertion in the RTL module that it
+       watches, stating a property of the specification. Where neither can show a mutant, the argument goes in
+       ``tb/README.rst``.
+     - sign-off's mutant check at the tile, ``tb/README.rst``
+   * - P2
+     - The release run's record check holds power, cells, area and wire within 2% of ``runs/signoff.csv``, and
+       ``--record`` cannot run with ``--release``. Recording the file from the release run alone leaves 1.1's
+       165.8 mW in it, and a power cut of 8% fails the release run.
+     - serious
+     - ``runs/signoff.csv`` is recorded from a full build of the candidate and committed before the clean
+       release run of that commit.
+     - record check of the release run
+   * - P3
+     - Per-entry clock gates (about 872 gates of ten flops) take most of the top's registers out of reach of
+       the clock tree stage's and the ECO's trims, which act only through buffers that clock one unit alone,
+       while 1.1 reached its 90 ps spread only through the ECO's trim. The spread budget counts 18 gates.
+     - serious
+     - The delay lines move words of eight samples once every eight ticks, with one gate a line and seven
+       collect gates shared by the lines, so the top has 25 gates with buffered trees, each a trim unit as
+       before. The clock structure counts them, the power figures count the trees behind them, and the spread
+       counts their registers.
+     - own clock tree check at SS and FF, power breakdown record
+   * - P4
+     - ``flow/flow.mk`` passes ``--release`` only with an empty pending list, so a missed aim listed as a pending
+       row would silently drop the release bars and the planted faults. Moving the list to ``tb/pending`` with
+       the locked row copied in would do the same.
+     - serious
+     - The pending list stays in ``signoff/pending``. A missed aim of the release is a listed miss in the README
+       and the record, never a pending row.
+     - release run log showing ``--release`` and the faults
+   * - P5
+     - The release clone of run 037 had no lock beside it, so sign-off's lock check read "not applicable". With
+       the testbench locked, a changed bench would then pass unseen.
+     - minor
+     - The release run is placed so that the lock comparison applies, and its log shows the lock check passed.
+     - release run log
+   * - P6
+     - "Delayed by exactly 24(k+1) ticks" counted from the line's entry. From the macro read the lines hold 25 to
+       193 registers. "88% of cycles" is the frame's share of the clock, not the power check's workload.
+     - minor
+     - The sample reaches the tile on the same tick as in 1.1, 24 (k+1) + 1 ticks after the macro read. The
+       tick share is taken from the workload run.
+     - the twelve bench runs against the model

@@ -266,9 +266,24 @@ out of the tile and 1 into the next macro.
 
 Each tile needs its own input sample y. The network reads all 12 rows of the feeder's input column once a tick,
 rotates them by the row count, gives the feeder its five rows (p-2 to p+2, replicated at the plane's top and
-bottom) and puts row p-(k+1) into tile k's delay line of 24 (k+1) ticks. The sample then arrives exactly with tile
-k's position. The delay lines hold 8,720 flops on the pipeline's gated clock, and their registers are placed
-along the route to each tile.
+bottom) and puts row p-(k+1) into tile k's delay line. The sample reaches the tile 24 (k+1) + 1 ticks after the
+macro read, exactly with tile k's position.
+
+A delay line moves words of eight samples, once every eight ticks, so that it clocks about an eighth of its
+registers on a tick instead of every one of them. A one-hot phase of eight bits counts the ticks. A sample spends one tick in the
+line's entry register. On the tick of phase j (j = 0 .. 6) it is copied into collect slot j, whose gate opens on
+that phase alone and is shared by all eight lines. On the tick of phase 7 the seven collected samples and the
+one in the entry register form the line's first word, and every word of the line moves one place. Tile k's line
+holds 3 (k+1) words, 8,640 flops in all, on one clock gate a line that opens on phase 7 alone. The last word is
+held for eight ticks, and the line's output takes slot j of it on the tick of phase j. That gives 1 + 8 x 3 (k+1)
+= 24 (k+1) + 1 ticks, the same as the shift register of one stage a tick that it replaced (release 1.1). Words
+are placed along the route to each tile, so they also carry the samples across the field. The entry registers,
+collect slots and phase, 648 flops, sit beside the network's row selection at the south centre.
+
+Each word stores the inverse of the one before it, because the kit's flops have only an inverted output, and
+the output restores the polarity. The slot and line gates open only on ticks and stay closed during a reset,
+because these registers hold samples and no state. A sample in a line when a reset starts is never used, because the
+positions restart and tile k takes no valid position for 152 (k+1) ticks.
 
 Buffers and slots
 ~~~~~~~~~~~~~~~~~
@@ -377,7 +392,8 @@ a macro.
 through a two-flop synchronizer (``tvsr_sync2``) in its own domain. Every other flop uses the synchronized reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset. While the core is
 in reset, every pipeline clock gate is forced open (a tile's from the second cycle of its reset), so gated
-pipelines are cleared even when a reset starts during a stall. The ready outputs (``s_axis_tready``, ``pready``)
+pipelines are cleared even when a reset starts during a stall. The delay lines' slot and line gates are the
+exception, because their registers hold samples only. The ready outputs (``s_axis_tready``, ``pready``)
 and ``m_axis_tvalid`` are also forced low by their domain's asynchronously asserted reset, so no transfer completes
 on the edge where a reset begins.
 
@@ -499,7 +515,8 @@ The tree has one target, the middle of the flops' arrivals (T), and every group 
      - trunk, root, a branch with the builder's delay buffers
      - T - 45 ps
      - T - about 20 ps
-   * - gated registers (18 clock gates)
+   * - gated registers (25 clock gates: the feeder's, the network's selection gate, 7 collect slots, 8 delay
+       lines, 8 output FIFO entries)
      - trunk, root, a branch to the gate, the gate's own tree
      - T
      - T
