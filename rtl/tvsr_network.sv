@@ -19,6 +19,7 @@ module tvsr_network #(
 );
 
   localparam int TRAIL_COLUMNS = 24;
+  localparam int SLOTS = 8;
 
   // Open the gates during reset as well as on ticks
   logic gate_enable;
@@ -63,35 +64,97 @@ module tvsr_network #(
     end
   end
 
-  // Delay each tile's sample
-  // Tile k is k + 1 rows above the feeder and 24(k + 1) positions later, so its row is
-  // selected now and shifted along a line that also carries it toward the tile.
-  for (genvar k = 0; k < ITERATIONS; k++) begin : gen_line
-    localparam int LENGTH = TRAIL_COLUMNS * (k + 1) + 1;
-    localparam logic TAP_INVERTED = (LENGTH - 1) % 2 == 1;
+  // Count ticks within a word
+  // One bit for each slot of a word, rotated on every tick. Slot SLOTS-1 is the tick on which
+  // the words move.
+  logic [SLOTS-1:0] phase;
 
-    logic                   line_clk;
-    logic [LENGTH-1:0][9:0] line;
+  always_ff @(posedge select_clk) begin
+    if (!rst_n)
+      phase <= SLOTS'(1);
+    else
+      phase <= {phase[SLOTS-2:0], phase[SLOTS-1]};
+  end
+
+  // Take each tile's sample
+  logic [ITERATIONS-1:0][9:0] entry;
+
+  always_ff @(posedge select_clk) begin
+    for (int k = 0; k < ITERATIONS; k++) begin
+      entry[k] <= rows[tile_slot[k]];
+    end
+  end
+
+  // Collect a word's first samples
+  // Slot j of every line is written on the tick of phase j alone, through a gate shared by the
+  // lines. The last slot goes straight into the word.
+  logic [SLOTS-2:0][ITERATIONS-1:0][9:0] collect;
+
+  for (genvar j = 0; j < SLOTS - 1; j++) begin : gen_slot
+    logic slot_clk;
 
     tvsr_icg u_gate (
       .clk         (clk),
-      .enable      (gate_enable),
+      .enable      (advance & phase[j]),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      collect[j] <= ~entry;
+    end
+  end
+
+  // Delay each tile's sample
+  // Tile k is k + 1 rows above the feeder and 24(k + 1) positions after it. Its sample spends
+  // one tick in the entry register and 24(k + 1) in words of SLOTS samples, which move once a
+  // word along a line that also carries them toward the tile.
+  for (genvar k = 0; k < ITERATIONS; k++) begin : gen_line
+    localparam int WORDS = TRAIL_COLUMNS * (k + 1) / SLOTS;
+    localparam logic TAP_INVERTED = (WORDS - 1) % 2 == 0;
+
+    logic                              line_clk;
+    logic [WORDS-1:0][SLOTS-1:0][9:0]  word;
+    logic [SLOTS-1:0][9:0]             first_word;
+
+    tvsr_icg u_gate (
+      .clk         (clk),
+      .enable      (advance & phase[SLOTS-1]),
       .test_enable (scan_en),
       .gclk        (line_clk)
     );
 
+    // Gather the collected samples
+    always_comb begin
+      for (int j = 0; j < SLOTS - 1; j++) begin
+        first_word[j] = collect[j][k];
+      end
+      first_word[SLOTS-1] = ~entry[k];
+    end
+
     // Shift with alternating polarity
-    // Every stage stores the inverse of the one before it, because the kit's flops have only an
+    // Every word stores the inverse of the one before it, because the kit's flops have only an
     // inverted output. Each flop's output then drives the next one's input with no inverter.
     always_ff @(posedge line_clk) begin
-      line[0] <= rows[tile_slot[k]];
-      for (int i = 1; i < LENGTH; i++) begin
-        line[i] <= ~line[i-1];
+      word[0] <= first_word;
+      for (int i = 1; i < WORDS; i++) begin
+        word[i] <= ~word[i-1];
+      end
+    end
+
+    // Read the slot of the present tick
+    // The last word is held for a whole word of ticks, and slot j leaves on the tick of phase j.
+    logic [9:0] tap;
+
+    always_comb begin
+      tap = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        tap = tap | (word[WORDS-1][j] & {10{phase[j]}});
       end
     end
 
     // Restore the polarity at the tap
-    assign y_sample[k] = TAP_INVERTED ? ~line[LENGTH-1] : line[LENGTH-1];
+    assign y_sample[k] = TAP_INVERTED ? ~tap : tap;
   end
 
   // Add an offset to a row slot
