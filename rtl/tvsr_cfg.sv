@@ -3,6 +3,7 @@
 module tvsr_cfg (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         copy_req,
   input  logic         ack,
   input  logic         commit,
@@ -199,9 +200,25 @@ module tvsr_cfg (
   assign shift_iteration = state == LOAD_ITERATION && load_address == ADDRESS_CLIP;
   assign shift_knot = state == LOAD_SHARED && load_address != ADDRESS_WEIGHT_SHIFT;
 
+  // Clock the copy only while it changes
+  // The staging and geometry registers change only in a copy, a few hundred cycles a plane at most.
+  logic apply;
+  logic copy_enable;
+  logic copy_clk;
+
+  assign apply = state == CHECK && ack_sync && count == 4'(WINDOW_CYCLES);
+  assign copy_enable = state == CAPTURE || shift_knot || shift_iteration || apply;
+
+  tvsr_icg u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
   // Capture the bundle, then shift it out
   // The bundle is taken one cycle after the acknowledge is seen and is held stable by the APB side from then on.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (state == CAPTURE) begin
       stage_y_width <= apb_cfg[13:0];
       stage_y_height <= apb_cfg[26:14];
@@ -212,7 +229,7 @@ module tvsr_cfg (
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_stage_knot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge copy_clk) begin
       if (state == CAPTURE)
         stage_knot[i] <= apb_cfg[58 + 8 * i +: 8];
       else if (shift_knot)
@@ -220,13 +237,13 @@ module tvsr_cfg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (state == CAPTURE)
       stage_knot[16] <= apb_cfg[186 +: 8];
   end
 
   for (genvar k = 0; k < 7; k++) begin : g_stage_iteration
-    always_ff @(posedge clk) begin
+    always_ff @(posedge copy_clk) begin
       if (state == CAPTURE)
         stage_iteration[28 * k +: 28] <= apb_cfg[194 + 28 * k +: 28];
       else if (shift_iteration)
@@ -234,14 +251,14 @@ module tvsr_cfg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (state == CAPTURE)
       stage_iteration[196 +: 28] <= apb_cfg[390 +: 28];
   end
 
   // Apply the geometry
-  always_ff @(posedge clk) begin
-    if (state == CHECK && ack_sync && count == 4'(WINDOW_CYCLES)) begin
+  always_ff @(posedge copy_clk) begin
+    if (apply) begin
       y_width <= stage_y_width;
       y_height <= stage_y_height;
       c_width <= stage_c_width;

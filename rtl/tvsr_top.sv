@@ -107,6 +107,7 @@ module tvsr_top #(
   tvsr_cfg u_cfg (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .copy_req          (copy_req),
     .ack               (ack),
     .commit            (commit),

@@ -46,6 +46,7 @@ module copy_window (
   tvsr_cfg dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .copy_req          (copy_req),
     .ack               (ack),
     .commit            (commit),
