@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty copy without clock-pin energy"""
+"""Liberty copy without clock-pin energy or leakage"""
 
 import os
 import re
@@ -53,10 +53,17 @@ def main():
     copy, removed = strip(text)
     if not removed:
         sys.exit(f"strip_clock_power: no clock pin in {source} has internal power")
+
+    # Zero the cell's leakage too
+    # The power check adds power.macro_mw to what the view states, and the specification's 2.0 mW is the
+    # macro's whole power, leakage included.
+    copy, count = re.subn(r"\bcell_leakage_power\s*:\s*[0-9.eE+-]+\s*;", "cell_leakage_power : 0;", copy)
+    if count != 1:
+        sys.exit(f"strip_clock_power: {source} has {count} cell_leakage_power lines, not one")
     os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
     with open(target, "w") as handle:
         handle.write(copy)
-    print(f"strip_clock_power: removed the internal power of {', '.join(sorted(set(removed)))} in {target}")
+    print(f"strip_clock_power: removed the internal power of {', '.join(sorted(set(removed)))} and the leakage in {target}")
 
 
 if __name__ == "__main__":
