@@ -325,3 +325,11 @@ handoff: tile-views top-final tile-export top-export
 		$(call handoff_sdc,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(mode)))))
 	cd $(HANDOFF) && for file in tvsr_tile/* tvsr_top/*; do test -s $$file || { echo "FAIL handoff: $$file is empty"; exit 1; }; done
 	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Power by group, unit, clock branch and tile stage
+# Reads both levels' sign-off power tables and the top's databases of the build, so it runs after make signoff.
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON_EXE) $(SCRIPTS)/power_breakdown.py --build $(FLOW_ROOT)/build --work $(FLOW_ROOT)/build/power_breakdown \
+		> $(FLOW_ROOT)/build/power_breakdown.txt
+	@echo "power-breakdown: tables in build/power_breakdown.txt"
