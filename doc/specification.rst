@@ -278,7 +278,7 @@ holds 3 (k+1) words, 8,640 flops in all, on one clock gate a line that opens on 
 held for eight ticks, and the line's output takes slot j of it on the tick of phase j. That gives 1 + 8 x 3 (k+1)
 = 24 (k+1) + 1 ticks, the same as the shift register of one stage a tick that it replaced (release 1.1). Words
 are placed along the route to each tile, so they also carry the samples across the field. The entry registers,
-collect slots and phase, 648 flops, sit beside the network's row selection at the south centre.
+collect slots and phase add 648 flops, clocked on every tick or on one phase of it.
 
 Each word stores the inverse of the one before it, because the kit's flops have only an inverted output, and
 the output restores the polarity. The slot and line gates open only on ticks and stay closed during a reset,
@@ -654,6 +654,90 @@ than 140 ps.
 The views (``tvsr_tile_slow.lib``, ``_typical``, ``_fast``) state these budgets and are measured on the routed
 tile across them, so the top on the views agrees with flat timing. Integration notes describe how.
 
+
+Power
+-----
+
+Power is signed off at TT in mode ``func``, with the activity of the bench's ``workload`` run, in which 89.9% of
+the cycles are ticks. Each tile counts with its own run's figure and each register file with the specified
+2.0 mW, leakage included. Release 1.1 read 165.8 mW (run 037): 89.8 mW in the eight tiles, 36.0 mW in the
+register files and 40.0 mW in the top's own cells. The top's figure held 17.3 mW of clock network and 2.7 mW of
+the register files' view leakage and read nets.
+
+Release 1.2 aims at no more than 152 mW at the top, with the tile no higher than 1.1's 11.23 mW. The breakdown of
+run 037 (record 038) shows where the top's own power went.
+
+.. list-table:: Top's own power in release 1.1, run 037
+   :header-rows: 1
+
+   * - Unit
+     - Registers and logic
+     - Clock
+     - Hold buffers
+     - Total
+   * - delay lines (8,720 flops)
+     - 11.71 mW
+     - 8.60 mW
+     - 0.57 mW
+     - 20.88 mW
+   * - feeder
+     - 2.29 mW
+     - 1.05 mW
+     - 0.04 mW
+     - 3.37 mW
+   * - clock branches shared by units (trunk, root, upper ungated tree)
+     - \-
+     - 3.57 mW
+     - \-
+     - 3.57 mW
+   * - estimate buffer wrappers (8), register cells only
+     - 1.96 mW
+     - 2.18 mW
+     - 0.72 mW
+     - 4.86 mW
+   * - core copy of the configuration, staging registers
+     - 0.52 mW
+     - 0.59 mW
+     - \-
+     - 1.11 mW
+   * - the rest (unpacker, scheduler, sequencer, APB, loader, ports)
+     - 2.0 mW
+     - 1.3 mW
+     - 0.2 mW
+     - 3.5 mW
+   * - register files' view leakage and read nets
+     - 2.67 mW
+     - \-
+     - \-
+     - 2.67 mW
+
+Every delay-line flop was clocked on every tick, though each sample is written once and read once, and the
+configuration registers were clocked on every cycle, though they change only in a copy. The savings below follow
+from that. The estimates scale run 037's figures by the registers clocked a tick.
+
+.. list-table:: Savings
+   :header-rows: 1
+
+   * - Change
+     - Estimate
+     - Cost
+   * - delay lines as words of eight samples (section `Positions and ticks`_)
+     - 20.9 mW to about 3 mW. About 1,250 of 9,288 registers are clocked a tick (80 entry, 80 collect, 1,080
+       in words, 8 of phase), and the words' trees toggle on one tick in eight.
+     - 648 more flops, 7 more clock gates, 1,530 more synthesized cells, and a path from the phase register to
+       each tile's ``y_sample`` pin through the output select.
+   * - core copy's staging and geometry registers behind a gate that opens only in a copy
+     - 1.1 mW to about 0.1 mW
+     - one clock gate
+   * - each tile's configuration registers behind a gate that opens on a write
+     - 0.61 mW to about 0.1 mW a tile, 4 mW in the eight
+     - one clock gate in the tile and the tile's closure again
+   * - register file view without its leakage, so each counts the specified 2.0 mW
+     - 2.3 mW less in the total, with no change in the design
+     - none
+
+The estimate buffers' write registers are clocked on every cycle, but a gate on ``advance`` would stop them only
+in the 10% of cycles that are not ticks, so they stay as they are.
 
 Throughput
 ----------
