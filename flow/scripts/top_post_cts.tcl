@@ -111,6 +111,21 @@ for {set round 1} {$round <= 3} {incr round} {
           break
         }
       }
+
+      # Move a late gate or tile up one level where it has no delay buffer of its own
+      # The builder fed three delay-line gates from leaves 40 ps later than their neighbours' in run 041, and no
+      # buffer clocked them alone. The unit's top pin then joins the input net of the buffer that drives it.
+      if {$change eq "" && $error > 20.0 && $kind in {gated tile}} {
+        set top [expr {$chain ne {} ? [[lindex $chain end] findITerm A] : $iterm}]
+        set driver [[$top getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set parent [[[$driver getInst] findITerm A] getNet]
+          $top disconnect
+          $top connect $parent
+          set change "moved from [[$driver getInst] getName] to [$parent getName]"
+          incr moves($name,taken)
+        }
+      }
     } elseif {$error < -14.0 && $moves($name,taken) + $moves($name,put) == 0} {
       set pins [list $iterm]
       if {$chain ne {}} {
