@@ -547,7 +547,9 @@ files on one clock net, a clock gate's tree or the ungated register tree, is mov
 on the buffers that clock it alone. Register files that share a net are one unit, because no buffer clocks one
 of them alone. A unit more than 14 ps off gets one delay buffer taken off or put on, and one more than
 4 ps off gets up to three of those buffers swapped to another threshold voltage (RVT is about 8 ps slower at SS,
-SLVT a few ps faster).
+SLVT a few ps faster). A gate or tile more than 20 ps late with no delay buffer of its own is moved up one
+level of the tree instead, onto the input net of the buffer that drives it (run 041 left three delay-line gates
+40 ps late that way).
 The leaves of the ungated tree are then trimmed the same way, since its upper levels leave them about 60 ps
 apart. A leaf more than 12 ps early against the tree's middle is made RVT, and one more than 12 ps late SLVT.
 Every change is logged with the error that it answers, and the stage reports each group before and after
