@@ -20,6 +20,7 @@ TOLERANCE_MW = 0.1
 TOP_UNITS = [
     (r"^u_network/gen_line\[(\d+)\]\.", "delay line {}"),
     (r"^u_network/y_sample\[(\d+)\]\$", lambda bit: f"delay line {int(bit) // 10}"),
+    (r"^u_network/(collect\[|entry\[|phase\[|gen_slot\[)", "delay lines, entry, collect and phase"),
     (r"^u_network/", "other network registers"),
     (r"^gen_stage\[(\d+)\]\.u_tile$", "tile {}"),
     (r"^gen_stage\[(\d+)\]\.u_est_buf/", "estimate buffer {}"),
@@ -53,7 +54,8 @@ TILE_UNITS = [
     (PHYSICAL.pattern, "physical cells"),
 ]
 
-TOP_ORDER = [f"delay line {k}" for k in range(8)] + [
+DELAY_LINES = [f"delay line {k}" for k in range(8)] + ["delay lines, entry, collect and phase"]
+TOP_ORDER = DELAY_LINES + [
     "other network registers", "unpacker", "feeder", "scheduler", "sequencer", "APB registers",
     "core copy, staging", "core copy, applied and loader"] + [f"estimate buffer {k}" for k in range(8)] + [
     "input buffer lo", "input buffer hi", "resets and top glue", "port buffers"] + [f"tile {k}" for k in range(8)]
@@ -464,8 +466,8 @@ def hold_by_stage(stages, rows, rules):
         power[level.served(name, False, SHARED_HOLD)] += rows[name][4] * 1e3
     order = [unit for unit in TOP_ORDER if unit in counts] + sorted(unit for unit in counts if unit not in TOP_ORDER)
     lines = [[unit] + [counts[unit][stage] for stage in stages] + [mw(power[unit])] for unit in order]
-    lines.append(["delay lines, all"] + [sum(counts[f"delay line {k}"][stage] for k in range(8)) for stage in stages]
-                 + [mw(sum(power[f"delay line {k}"] for k in range(8)))])
+    lines.append(["delay lines, all"] + [sum(counts[line][stage] for line in DELAY_LINES) for stage in stages]
+                 + [mw(sum(power[line] for line in DELAY_LINES))])
     lines.append(["total"] + [len(names[stage]) for stage in stages] + [mw(sum(power.values()))])
     table("Top hold buffers by the unit that they serve", ["unit"] + list(stages) + [f"mW at {final}"], lines)
     previous = None
@@ -542,8 +544,8 @@ def main():
                  f"{', '.join(f'{value} mW' for value in macro_mw.values())} in the macro group)")
     units, rows, branches = breakdown(top, adders, TOP_ORDER, top_parts["total"])
     table("Top by unit (mW)", ["unit", "cells", "logic", "clock", "hold", "macros", "total", "share"], rows)
-    lines = [[column, mw(sum(units[f"delay line {k}"][column] for k in range(8)))] for column in ("logic", "clock", "hold")]
-    whole = sum(units[f"delay line {k}"][column] for k in range(8) for column in ("logic", "clock", "hold"))
+    lines = [[column, mw(sum(units[line][column] for line in DELAY_LINES))] for column in ("logic", "clock", "hold")]
+    whole = sum(units[line][column] for line in DELAY_LINES for column in ("logic", "clock", "hold"))
     lines.append(["total", mw(whole)])
     table("Delay lines together", ["part", "mW"], lines)
     print_macros(top, adders, top_parts["total"])
