@@ -50,7 +50,8 @@
       "+test=reset_core +seed=2",
       "+test=commit +seed=6",
       "+test=fullscale",
-      "+test=params +seed=8"
+      "+test=params +seed=8",
+      "+test=reset_both +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

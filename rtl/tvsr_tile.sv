@@ -96,6 +96,17 @@ module tvsr_tile (
         end
     end
 
+    // Check that a register changes only on a write to its address out of reset
+    // The registers have no reset, so a write that arrives while rst_n is low must be dropped.
+    assert property (@(posedge clk) step_smooth == $past(step_smooth) || $past(rst_n && cfg_we && cfg_addr == 6'd0, 2));
+    assert property (@(posedge clk) step_fidelity == $past(step_fidelity) || $past(rst_n && cfg_we && cfg_addr == 6'd1, 2));
+    assert property (@(posedge clk) clip == $past(clip) || $past(rst_n && cfg_we && cfg_addr == 6'd2, 2));
+    assert property (@(posedge clk) weight_shift == $past(weight_shift) || $past(rst_n && cfg_we && cfg_addr == 6'd3, 2));
+
+    for (genvar i = 0; i <= 16; i++) begin : g_knot_check
+        assert property (@(posedge clk) knot[i] == $past(knot[i]) || $past(rst_n && cfg_we && cfg_addr == 6'(16 + i), 2));
+    end
+
     // Align fractions to 8 bits
     logic [3:0] weight_align;
 
@@ -133,6 +144,14 @@ module tvsr_tile (
     end
 
     assign wr_valid = valid_delay[DEPTH];
+
+    // Check that a result repeats a position taken out of reset
+    // The reset clears the valid bits, so no result may leave in the DEPTH + 1 ticks after a reset tick.
+    assert property (@(posedge pipe_clk) !wr_valid || $past(ctl_valid, DEPTH + 1));
+
+    for (genvar t = 1; t <= DEPTH + 1; t++) begin : g_valid_check
+        assert property (@(posedge pipe_clk) !wr_valid || $past(rst_n, t));
+    end
 
     // Hold three column pairs
     logic [3:0][11:0] center;
