@@ -64,6 +64,18 @@ module tvsr_tile (
         end
     end
 
+    // Clock the configuration registers only on a write
+    // They change a few dozen cycles a plane at most, and clocked on every cycle they drew 0.61 mW of the
+    // tile's 11.23 mW (record 038). Each keeps its load enable behind the gate.
+    logic config_clk;
+
+    tvsr_icg u_config_gate (
+        .clk         (clk),
+        .enable      (cfg_write),
+        .test_enable (scan_en),
+        .gclk        (config_clk)
+    );
+
     // Load configuration registers
     // The negated clip limit is stored at the write, to keep a negation off the clipping path.
     logic [7:0]         step_smooth;
@@ -73,7 +85,7 @@ module tvsr_tile (
     logic [3:0]         weight_shift;
     logic [16:0][7:0]   knot;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
         if (cfg_write) begin
             case (cfg_index)
                 6'd0: step_smooth <= cfg_data[7:0];
@@ -89,7 +101,7 @@ module tvsr_tile (
     end
 
     // Load the knot table
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
         for (int i = 0; i <= 16; i++) begin
             if (cfg_write && cfg_index == 6'(16 + i))
                 knot[i] <= cfg_data[7:0];
