@@ -505,8 +505,10 @@ The result of X is loaded into ``wr_even``, ``wr_odd`` and ``wr_valid`` at the e
 X+12 and holds until the end of the next cycle that presents a position. ``wr_valid`` repeats the ``ctl_valid``
 of X.
 
-The configuration registers run on the free clock and are written in any cycle in which ``cfg_we`` is 1. They
-have no reset, because the core loads them before the first plane.
+The configuration registers are written in any cycle in which ``cfg_we`` is 1 while ``rst_n`` is high, and a
+write that arrives during the tile's reset is dropped. The write lands two cycles after ``cfg_we``. The registers
+sit behind a clock gate that opens only for a write, and they have no reset, because the core loads them before
+the first plane.
 
 .. list-table::
    :header-rows: 1
