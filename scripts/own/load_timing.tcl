@@ -61,8 +61,31 @@ if {$missing > 0} {
   error "$missing driven nets have no parasitics"
 }
 
+# Find the register clock pins of the tiles and register files
+set block_clock_pins {}
+set tile_prefixes [lmap tile $tiles {string cat [get_full_name $tile] /}]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set in_block [expr {[get_property [get_cells -of_objects $pin] ref_name] in {tvsr_tile fakeregfile_128x64}}]
+  foreach prefix $tile_prefixes {
+    if {[string first $prefix $name] == 0} {
+      set in_block 1
+    }
+  }
+  if {$in_block} {
+    lappend block_clock_pins $pin
+  }
+}
+puts "timing: [llength $block_clock_pins] register clock pins in the tiles and register files"
+
 # Constrain the functional mode with the tree built
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival). Sign-off takes
+# that mean over the top's own registers, because the tiles and register files are blocks in its layout.
+# Hold their clock pins at 0 while the constraints are read, so that both views take the same reference
+# register as sign-off. On flat timing the tiles' flops would otherwise join the mean and move it later.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
+set_case_analysis 0 $block_clock_pins
 read_sdc $::env(OWN_SDC)
+unset_case_analysis $block_clock_pins
 set_propagated_clock [all_clocks]
