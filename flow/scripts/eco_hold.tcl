@@ -116,63 +116,228 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 puts [format "eco: latest clock arrival %.1f ps at the slow corner" $latest]
 
-# Slow the clock buffers of the register files that arrive too far ahead at the slow corner
-# The clock tree stage places the register files 45 ps ahead of the flops' middle at SS, which leaves them
-# about 70 ps ahead of the latest flop, inside the spread budget of 90 ps (specification, clock tree and
-# power). A register file more than 80 ps ahead has the buffers that clock it alone swapped to their RVT twins,
-# which add up to 20 ps at SS and 7 ps at FF and keep every wire. The margin of 10 ps covers the views, which
-# placed the latest tile flop a few ps early against flat timing. A register file is slowed only where its
-# inputs keep 5 ps of hold at FF, and the hold repair below mends the rest.
-set spread_limit 90.0
-set spread_margin 10.0
-set slowed 0
-foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
-  set name [get_full_name $macro]
-  set arrival [get_property [get_pins $name/wclk] arrival_max_rise]
-  if {$arrival >= $latest - $spread_limit + $spread_margin} {
-    continue
+# Units of the tree, as the clock tree stage names them
+source $::env(FLOW_DIR)/scripts/clock_budget.tcl
+set ::lead $::env(REGISTER_FILE_LEAD)
+lassign [tile_tree slow] tile_earliest tile_latest
+set ::tile_middle [expr {1.05 * ($tile_earliest + $tile_latest) / 2}]
+set units [tree_units]
+
+# Clock loads of a net, without the tree builder's dummy loads, whose outputs drive nothing
+proc clock_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set output [[$load getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend loads $load
   }
-  set inputs [get_pins -of_objects $macro -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
-  set hold [get_property [lindex [find_timing_paths -path_delay min -to $inputs -group_path_count 1] 0] slack]
-  if {$hold < 5.0} {
-    puts [format "eco: %s clocked at %.1f ps, kept for its %.1f ps of hold" $name $arrival $hold]
-    continue
-  }
+  return $loads
+}
+
+# Buffers that clock a unit alone, nearest the sink first
+# Above the sink, a buffer counts while its net feeds only the unit's own pins or the buffer below it. Below a
+# clock gate or the ungated tree's root, a buffer counts while it is the only load of its net. The clock tree
+# stage's private_chain stops at the sink, so it misses the buffers below a gate.
+proc unit_buffers {iterm members} {
   set buffers {}
-  set db_macro [sta::sta_to_db_inst $macro]
-  set net [[$db_macro findITerm wclk] getNet]
-  foreach step {1 2} {
+  set own [concat $members [list [[$iterm getInst] getName]]]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
     set others 0
-    foreach load [$net getITerms] {
-      set output [[$load getInst] getFirstOutput]
-      if {![$load isOutputSignal] && [$load getInst] ne $db_macro && [lindex $buffers end] ne [$load getInst]
-          && !($output ne "NULL" && [$output getNet] eq "NULL")} {
+    foreach load [clock_loads $net] {
+      if {[[$load getInst] getName] ni $own} {
         incr others
       }
     }
     if {$others > 0} {
       break
     }
-    set driver [[$net getFirstOutput] getInst]
-    lappend buffers $driver
-    set net [[$driver findITerm A] getNet]
+    lappend buffers $inst
+    set own [list [$inst getName]]
+    set net [[$inst findITerm A] getNet]
   }
-  if {$buffers eq {}} {
-    puts [format "eco: %s clocked at %.1f ps shares its clock buffer, kept" $name $arrival]
+
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} {
+    return $buffers
+  }
+  if {[string match BUF* $master]} {
+    lappend buffers $inst
+  }
+  while {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+    set loads [clock_loads [[$inst getFirstOutput] getNet]]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+# Clock pins and data inputs of the flops, register files and tiles behind a clock buffer
+proc sinks_behind {inst} {
+  set clock_pins {}
+  set inputs {}
+  set seen {}
+  set pending [list $inst]
+  while {$pending ne {}} {
+    set pending [lassign $pending current]
+    set output [$current getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [clock_loads [$output getNet]] {
+      set sink [$load getInst]
+      set name [$sink getName]
+      set master [[$sink getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        lappend pending $sink
+        continue
+      }
+      lappend clock_pins [get_pins $name/[[$load getMTerm] getName]]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      lappend inputs {*}[get_pins -of_objects [get_cells $name] \
+        -filter "direction == input && is_clock == 0 && lib_pin_name != rclk && lib_pin_name != wclk"]
+    }
+  }
+  return [list $clock_pins $inputs]
+}
+
+# Reason that a clock buffer may not move its sinks, or nothing where it may
+# A later clock needs 5 ps of hold at FF into the sinks and 20 ps of setup at SS out of them, and an earlier one
+# 20 ps of setup into them. The hold out of an earlier sink is left to the hold repair below.
+proc clock_move_blocked {inst direction} {
+  lassign [sinks_behind $inst] clock_pins inputs
+  if {$direction eq "slower"} {
+    if {$inputs ne {}} {
+      set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+      if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < 5.0} {
+        return [format "%.1f ps of hold" [get_property [lindex $paths 0] slack]]
+      }
+    }
+    if {$clock_pins ne {}} {
+      set paths [find_timing_paths -path_delay max -from $clock_pins -group_path_count 1]
+      if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < 20.0} {
+        return [format "%.1f ps of setup out" [get_property [lindex $paths 0] slack]]
+      }
+    }
+    return ""
+  }
+  if {$inputs ne {}} {
+    set paths [find_timing_paths -path_delay max -to $inputs -group_path_count 1]
+    if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < 20.0} {
+      return [format "%.1f ps of setup" [get_property [lindex $paths 0] slack]]
+    }
+  }
+  return ""
+}
+
+# Twin of a clock buffer one threshold step slower (SLVT, LVT, RVT) or faster, where the library has one
+proc threshold_twin {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavor] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin $stem[lindex $order $index]
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+# Slow the clock of register files that arrive too far ahead at the slow corner
+# The clock tree stage places the register files 45 ps ahead of the flops' middle at SS, which leaves them
+# about 70 ps ahead of the latest flop, inside the spread budget of 90 ps (specification, clock tree and
+# power). A unit of register files on one clock net whose earliest pin is more than 80 ps ahead has the buffers
+# that clock it alone swapped to their RVT twins, nearest first, one for each 10 ps that it lies below that
+# floor and at most two. A swap keeps every wire and adds about 8 ps at SS to an LVT buffer and up to 15 ps to
+# an SLVT one (run 039). The margin of 10 ps covers the views, which placed the latest tile flop a few ps early
+# against flat timing. A unit is slowed only where its inputs keep 5 ps of hold at FF, and the hold repair below
+# mends the rest. Register files that share a net are one unit, since no buffer clocks one of them alone (in run
+# 037 six of them were kept for that reason).
+set spread_limit 90.0
+set spread_margin 10.0
+set guard_floor [expr {$latest - $spread_limit + $spread_margin}]
+set slowed 0
+set guard_swaps 0
+foreach unit $units {
+  lassign $unit name iterm kind members
+  if {$kind ne "register_file"} {
     continue
   }
-  foreach buffer $buffers {
+  set earliest 1e6
+  set inputs {}
+  foreach member $members {
+    set earliest [expr {min($earliest, [get_property [get_pins $member/wclk] arrival_max_rise])}]
+    lappend inputs {*}[get_pins -of_objects [get_cells $member] \
+      -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
+  }
+  if {$earliest >= $guard_floor} {
+    continue
+  }
+  set hold 1e6
+  set paths [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+  if {[llength $paths] > 0} {
+    set hold [get_property [lindex $paths 0] slack]
+  }
+  if {$hold < 5.0} {
+    puts [format "eco: %s clocked at %.1f ps, kept for %.1f ps of hold at its inputs" $name $earliest $hold]
+    continue
+  }
+  set needed [expr {min(2, int(ceil(($guard_floor - $earliest) / 10.0)))}]
+  set made {}
+  set rvt {}
+  foreach buffer [unit_buffers $iterm $members] {
+    if {[llength $made] == $needed} {
+      break
+    }
     set master [[$buffer getMaster] getName]
-    if {![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin]} {
+    if {![regsub {_ASAP7_75t_S?L$} $master {_ASAP7_75t_R} twin] || [get_lib_cells -quiet */$twin] eq ""} {
+      lappend rvt [$buffer getName]
       continue
     }
     replace_cell [get_cells [$buffer getName]] $twin
     lappend swap_list [list [$buffer getName] $twin]
+    lappend made [$buffer getName]
   }
-  puts [format "eco: %s clocked at %.1f ps with %.1f ps of hold, clock buffers made RVT" $name $arrival $hold]
+  if {$made eq {} && $rvt eq {}} {
+    puts [format "eco: %s clocked at %.1f ps, kept since no buffer clocks it alone" $name $earliest]
+    continue
+  }
+  if {$made eq {}} {
+    puts [format "eco: %s clocked at %.1f ps, kept since its own clock buffers are RVT already (%s)" \
+      $name $earliest [join $rvt {, }]]
+    continue
+  }
+  puts [format "eco: %s clocked at %.1f ps with %.1f ps of hold, %s made RVT" \
+    $name $earliest $hold [join $made {, }]]
   incr slowed
+  incr guard_swaps [llength $made]
 }
-puts "eco: $slowed register files clocked later"
+puts [format "eco: %d register file units clocked later by %d swaps, floor %.1f ps" \
+  $slowed $guard_swaps $guard_floor]
 
 # Extract again, since a swapped cell's wires lose their parasitics here
 if {$sped > 0 || $slowed > 0} {
@@ -183,15 +348,15 @@ if {$sped > 0 || $slowed > 0} {
 # In run 021 four leaves of the ungated tree clocked 54 registers at 443 to 447 ps, and the spread came out
 # at 103.8 ps. The RVT twin of a BUFx24 leaf adds 8.5 ps at SS and 3.5 ps at FF and keeps every wire. A leaf
 # is slowed only where its registers keep 5 ps of hold at FF and 20 ps of setup at SS on the paths that they
-# launch.
+# launch. The register files were settled by clock net above.
 set early_leaves {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {$master eq "tvsr_tile" || [string match ICG* $master]} {
+  if {$master in {tvsr_tile fakeregfile_128x64} || [string match ICG* $master]} {
     continue
   }
-  if {[get_property $pin arrival_max_rise] >= $latest - $spread_limit + $spread_margin} {
+  if {[get_property $pin arrival_max_rise] >= $guard_floor} {
     continue
   }
   set net [[[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]] getNet]
@@ -240,60 +405,31 @@ if {$leaves_slowed > 0} {
 }
 
 # Trim the clock groups on the extracted wires
-# The clock tree stage trims on placed wires, and the extracted wires moved the groups apart again by up to 22 ps
-# at SS (run 034: 80.8 ps of spread on placed wires, 94.5 ps routed). Each unit of the tree, as the clock tree
-# stage names them, is moved toward the median of all units by up to three threshold swaps on the buffers that
-# clock it alone, and each leaf of a register tree more than 12 ps off that median by one. A swap keeps every
-# wire. A slower twin is used only where the registers or macro inputs behind it keep 5 ps of hold at FF, and a
-# faster one only where they keep 20 ps of setup at SS.
-source $::env(FLOW_DIR)/scripts/clock_budget.tcl
-set ::lead $::env(REGISTER_FILE_LEAD)
-lassign [tile_tree slow] tile_earliest tile_latest
-set ::tile_middle [expr {1.05 * ($tile_earliest + $tile_latest) / 2}]
-
-# Endpoints behind a clock buffer: register data pins and macro inputs
-proc clock_swap_allowed {inst flavor} {
-  set pins {}
-  foreach register [registers_behind [$inst findITerm A]] {
-    set cell [get_cells [[$register getInst] getName]]
-    set master [get_property $cell ref_name]
-    if {$master eq "fakeregfile_128x64"} {
-      set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
-    } else {
-      set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
-    }
-    lappend pins {*}$inputs
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
-      lappend pins {*}[get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
-        -filter "direction == input && lib_pin_name != rclk && lib_pin_name != wclk"]
-    }
-  }
-  if {$pins eq {}} {
-    return 1
-  }
-  if {$flavor eq "R"} {
-    set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
-    return [expr {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 5.0}]
-  }
-  set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
-  return [expr {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 20.0}]
-}
-
-# Swap a clock buffer to its twin of a threshold flavor, where the endpoints behind it allow
-proc swap_clock_buffer {inst flavor} {
+# The clock tree stage trims on placed wires, and the extracted wires moved the groups apart again (run 037:
+# 73.1 ps of spread on placed wires, 99.7 ps extracted). Each unit of the tree is moved toward the median of all
+# units by up to three swaps on the buffers that clock it alone, and each leaf of a register tree more than
+# 12 ps off that median by one. A swap keeps every wire and moves a buffer one threshold step either way (SLVT,
+# LVT, RVT), so a buffer that the clock tree stage or the guards above swapped can still move. The trim swaps no
+# buffer twice. A register file unit is sped up only where its earliest pin lies more than 15 ps above the
+# guard's floor, which covers one swap (up to 15.1 ps at SS in run 039), so the trim keeps what the guard set.
+proc swap_clock_buffer {inst direction} {
   set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavor" twin] || $twin eq $master
-      || [get_lib_cells -quiet */$twin] eq "" || ![clock_swap_allowed $inst $flavor]} {
-    return ""
+  set twin [threshold_twin $master $direction]
+  if {$twin eq ""} {
+    return [list "" "[$inst getName] is $master"]
+  }
+  set blocked [clock_move_blocked $inst $direction]
+  if {$blocked ne ""} {
+    return [list "" "[$inst getName] for $blocked"]
   }
   replace_cell [get_cells [$inst getName]] $twin
   lappend ::swap_list [list [$inst getName] $twin]
-  return $twin
+  dict set ::trim_swapped [$inst getName] 1
+  return [list $twin ""]
 }
 
-set units [tree_units]
+set trim_swapped {}
+set kept_units {}
 set clock_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   sta::worst_slack_cmd max
@@ -315,18 +451,40 @@ for {set round 1} {$round <= 3} {incr round} {
     if {abs($error) <= 4.0 || $unit_swaps($name) >= 3} {
       continue
     }
-    set flavor [expr {$error > 0 ? "SL" : "R"}]
-    foreach inst [private_chain $iterm $members] {
-      if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
-        continue
+    set direction [expr {$error > 0 ? "faster" : "slower"}]
+    set reasons {}
+    if {$kind eq "register_file" && $direction eq "faster"} {
+      set earliest 1e6
+      foreach member $members {
+        set earliest [expr {min($earliest, [slow_arrival [get_pins $member/wclk]])}]
       }
-      set twin [swap_clock_buffer $inst $flavor]
-      if {$twin ne ""} {
-        puts [format "eco: clock trim %s at %+.1f ps, %s made %s" $name $error [$inst getName] $twin]
-        incr unit_swaps($name)
-        incr round_swaps
-        break
+      if {$earliest - 15.0 < $guard_floor} {
+        lappend reasons [format "earliest pin at %.1f ps against the floor of %.1f ps" $earliest $guard_floor]
       }
+    }
+    set twin ""
+    if {$reasons eq {}} {
+      foreach inst [unit_buffers $iterm $members] {
+        if {[dict exists $trim_swapped [$inst getName]]} {
+          lappend reasons "[$inst getName] swapped already"
+          continue
+        }
+        lassign [swap_clock_buffer $inst $direction] twin reason
+        if {$twin ne ""} {
+          puts [format "eco: clock trim %s at %+.1f ps, %s made %s" $name $error [$inst getName] $twin]
+          incr unit_swaps($name)
+          incr round_swaps
+          break
+        }
+        lappend reasons $reason
+      }
+    }
+    if {$twin eq "" && ![dict exists $kept_units $name]} {
+      if {$reasons eq {}} {
+        lappend reasons "no buffer clocks it alone"
+      }
+      puts [format "eco: clock trim %s at %+.1f ps kept, %s" $name $error [join $reasons {; }]]
+      dict set kept_units $name 1
     }
   }
   incr clock_swaps $round_swaps
@@ -349,20 +507,23 @@ foreach unit $units {
   }
 }
 set leaf_swaps 0
+set leaves_kept 0
 dict for {name times} $leaf_times {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set leaf [$block findInst $name]
-  set flavor [expr {$mean < $target - 12.0 ? "R" : ($mean > $target + 12.0 ? "SL" : "")}]
-  if {$flavor eq "" || ![string match BUF*_ASAP7_75t_L [[$leaf getMaster] getName]]} {
+  set direction [expr {$mean < $target - 12.0 ? "slower" : ($mean > $target + 12.0 ? "faster" : "")}]
+  if {$direction eq "" || ![string match BUF* [[$leaf getMaster] getName]] || [dict exists $trim_swapped $name]} {
     continue
   }
-  set twin [swap_clock_buffer $leaf $flavor]
-  if {$twin ne ""} {
-    puts [format "eco: clock trim leaf %s at %+.1f ps, made %s" $name [expr {$mean - $target}] $twin]
-    incr leaf_swaps
+  lassign [swap_clock_buffer $leaf $direction] twin reason
+  if {$twin eq ""} {
+    incr leaves_kept
+    continue
   }
+  puts [format "eco: clock trim leaf %s at %+.1f ps, made %s" $name [expr {$mean - $target}] $twin]
+  incr leaf_swaps
 }
-puts "eco: $clock_swaps unit swaps and $leaf_swaps leaf swaps in the clock trim"
+puts "eco: $clock_swaps unit swaps and $leaf_swaps leaf swaps in the clock trim, $leaves_kept leaves more than 12 ps off kept"
 if {$leaf_swaps > 0} {
   extract_corners $::env(RESULTS_DIR)/5_4_eco_swapped.spef
 }
