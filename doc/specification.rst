@@ -592,11 +592,22 @@ The placed and the extracted wires do not move every group alike. In run 034 the
 earlier on the extracted wires than on the placed estimate and the ungated tree 60 ps, which took the spread
 from 80.8 to 94.5 ps at SS (record 034). The routed ECO therefore trims the tree again on the extracted wires,
 with threshold swaps alone, which keep every wire. Each unit is moved toward the median of all units by up to
-three swaps on the buffers that clock it alone, and each leaf of a register tree more than 12 ps off that median
-by one. A slower twin is used only where the registers or macro inputs behind it keep 5 ps of hold at FF, and a
-faster one only where they keep 20 ps of setup at SS. Before that trim, a register file that comes more than
-80 ps ahead of the latest flop at SS has the buffers that clock it alone swapped to their RVT twins, and the leaf
-buffer of every register that comes that far ahead is swapped the same way, under the same hold condition.
+three swaps on the buffers that clock it alone (above its sink, and below a clock gate or the ungated tree's
+root while each buffer is the only load of its net), and each leaf of a register tree more than 12 ps off that
+median by one. A swap moves a buffer one threshold step (SLVT, LVT, RVT) either way, and no buffer is swapped
+twice. A slower twin is used only where the sinks behind it keep 5 ps of hold at FF and the paths that they
+launch keep 20 ps of setup at SS, and a faster one only where the paths into them keep 20 ps of setup at SS.
+
+Before that trim, the register files on one clock net, taken as one unit, whose earliest pin comes more than
+80 ps ahead of the latest flop at SS have the buffers that clock them alone swapped to their RVT twins, nearest
+first, one for each 10 ps below that floor and at most two, where their inputs keep 5 ps of hold at FF. The leaf
+buffer of every other register that comes that far ahead is swapped the same way, under the same hold condition.
+The trim speeds up a register file unit only where its earliest pin lies more than 15 ps above that floor.
+
+In run 037 the spread went from 73.1 ps on the placed wires to 99.7 ps on the extracted ones, because the
+extracted clock wires carry half to four fifths of the capacitance that the estimate takes for M5, at about the
+same length and resistance (record 039). Groups on long wires gain the most, so the gated trees and register
+files come 60 to 90 ps earlier and the ungated tree, behind its stacked delay buffers, 54 ps.
 
 IR drop
 ~~~~~~~
