@@ -233,6 +233,7 @@ proc private_chain {iterm {members {}}} {
       break
     }
     lappend chain $inst
+    lappend members [$inst getName]
     set iterm [$inst findITerm A]
     set net [$iterm getNet]
   }
