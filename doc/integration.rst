@@ -144,9 +144,10 @@ rail). The macros are placed where their halo edges
 lie about 1.8 um from the nearest pair of M5 straps, because the rows beside a macro reach a strap only along
 their M1 and M2 rails. Run 031, with up to 5.3 um of rail between a row end and its strap, gave 2.16% at the top.
 
-Sign-off's power check reads the activity of the bench's sustained workload at TT. Each register file counts
-2.0 mW, as the specification asks, since the flow's copy of its view carries no clock-pin energy. The figures
-rest on the register file's typical-only model and are estimates.
+Sign-off's power check reads the activity of the bench's sustained workload at TT. Each register file should
+count 2.0 mW, as the specification asks. Release 1.1's copy of the view dropped the clock-pin energy but kept
+128.9 uW of leakage, so each counted 2.15 mW there (record 038). The present flow drops the leakage too. The
+figures rest on the register file's typical-only model and are estimates.
 
 .. list-table::
    :header-rows: 1
