@@ -527,6 +527,72 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router), 0 in sign-off's routing check; deck: stock rules only
      - 46,361
      - 7,990
+   * - `038 <038_power_breakdown_1_1.rst>`_
+     - top, tile
+     - power breakdown of run 037's sign-off (no flow stage run): delay lines 20.88 of the top's own 39.97 mW, configuration registers about 6.4 mW, 12,043 hold buffers of which 4,984 serve the delay lines
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+   * - `039 <039_eco_trim_trace.rst>`_
+     - top
+     - ECO's first script with the per-net register file guard and the trim's new buffer walk on a copy of run 037's routed database, stopped before its reroute: 10 unit swaps against 0, spread after the trim 80.5 ps at SS against 88.1
+     - +36.1 (after its swaps)
+     - not read
+     - -14.3 (before the hold passes)
+     - as run 037
+     - as run 037
+     - not run
+     - not read
+     - not read
+   * - `040 <040_views_against_flat.rst>`_
+     - top
+     - flat timing check like for like on run 037's exported layouts: worst slacks and port paths agree to 0.00 ps, one scan path out of tile 6 differs by 11.73 ps at FF
+     - +38.18 (flat and views)
+     - not read
+     - +6.5 (flat and views)
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+     - as run 037
+   * - `041 <041_delay_line_words_first_build.rst>`_
+     - top
+     - delay lines as words (d0432b1) on release 1.1's tile, through the clock tree stage; stopped in global route's hold repair: three line gates 40 ps late with no buffer of their own, 85.3 ps of spread at SS placed
+     - not read
+     - not read
+     - +9.6 (global route's repair, when stopped)
+     - 1.023
+     - not read
+     - not run
+     - 34,509 synthesized
+     - not read
+   * - `042 <042_delay_line_words_routed.rst>`_
+     - top
+     - delay lines as words and the core copy's gate (79a389b) with the late-gate move (8c3a228) on release 1.1's tile, routed; ECO's second pass killed by memory, final stage run on its first pass; 146.91 mW at the workload (sign-off's power check alone), delay lines 3.61 mW
+     - +33.3 (ECO's first pass, views)
+     - not read
+     - -3.2 (ECO's first pass, before its second)
+     - 1.030
+     - 0
+     - 0 (router)
+     - 50,941
+     - 8,525
+   * - `043 <043_tile_configuration_gate.rst>`_
+     - tile
+     - tile with its configuration gate (ced9650) and the gate feed fix (27b513f), 4 threads; sign-off's slack, power, placement and routing: 10.67 mW, +11.7 ps of setup and hold
+     - +11.7
+     - 0
+     - +11.7
+     - not read
+     - 0
+     - 0 (router)
+     - 26,787
+     - 3,651
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

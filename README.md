@@ -12,6 +12,45 @@ The picture shows the routed top of run 037 (release 1.1): the eight tiles in tw
 macros along the field's edges, the input buffer and feeder at the south, and the network's delay lines running
 up the middle to the tiles that they feed.
 
+## Release 1.2, in progress
+
+Main carries the design of release 1.2, which cuts the top's own power at its cause, but it is not released
+yet. Release 1.1 (commit c2336ee) stays the released version and stays buildable from its commit. Record 038
+split release 1.1's 165.8 mW: the network's delay lines drew 20.9 mW of the top's own 40.0 mW, because each of
+their 8,720 flops was clocked on every tick, and the configuration registers drew about 6.4 mW on clocks that
+ran on every cycle. The specification's Power section gives each saving with its estimate and cost.
+
+| Figure | Limit | Release 1.2 aim | Release 1.1 (run 037) | Main so far |
+|---|---|---|---|---|
+| Top power at the workload | none | 152 mW | 165.8 mW | 146.9 mW (run 042, with 1.1's tile and register file view) |
+| Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
+| Tile power | none | 11.23 mW | 11.23 mW | 10.67 mW (run 043) |
+| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +11.7, +11.7 ps (run 043) |
+| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 78.1, 51.4 ps (run 042) |
+| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 586.9 ps (run 042) |
+| Hold buffers at the clock tree stage | none | none | 10,219 | 12,732 (run 042) |
+
+What changed, each change with its reason in its commit:
+
+- The delay lines move words of eight samples once every eight ticks, behind one clock gate a line and seven
+  collect gates shared by the lines, so a line clocks about an eighth of its registers on a tick. Each sample
+  still reaches its tile 24 (k+1) + 1 ticks after the macro read (commit d0432b1, records 041 and 042).
+- The core copy's staging and geometry registers (commit 79a389b) and each tile's configuration registers
+  (commit ced9650, record 043) sit behind clock gates that open only when they load.
+- The register file's power view drops its leakage as well as its clock-pin energy, so each register file
+  counts the specified 2.0 mW (commit 3cd93e0). Release 1.1 counted 2.15 mW, 2.3 mW more in all.
+- The clock tree stage moves a late gate with no delay buffer of its own up one level, sees every buffer of a
+  unit's private chain, and buffers each tile scan output beside its pin. The tile's stage joins both its
+  gates to the clock port and balances them (records 041, 040 and 045).
+- The ECO's register file guard works per clock net and the trim finds each unit's own buffers, on either side
+  of its gate (record 039).
+- Flat timing counts port budgets from sign-off's reference register and compares every tile pin and port
+  path (record 040). Release 1.1's 10.4 ps between the views and flat timing came from the reference alone.
+
+Not done yet: a full build of the candidate with every change above, `runs/signoff.csv` recorded from it, and
+the clean `make signoff` of the release. Run 044 builds the candidate of commit 27b513f, but its tile's clock
+tree spans 69 ps (the tile's gates were not yet balanced), so it is a measurement and not the candidate.
+
 ## Release 1.1
 
 Release 1.1 is commit c2336ee, the commit of run 037, a `make signoff` from a clean clone at 8 threads with the
@@ -93,32 +132,32 @@ own logic is the main excess over the plan: the feeder's exact filters take abou
 
 ## RTL freeze
 
-The RTL is frozen at commit `5f9fbdd`. Its last changes packed the two copies of the iteration registers
-into plain vectors, because synthesis named the unpacked arrays differently from the RTL and `signoff`'s
-register comparison failed on them (runs 011 and 014). After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+Release 1.2's RTL is frozen at commit `ced9650`, after the power changes (delay lines as words, the core copy's
+and the tile configuration's clock gates) and the tile's assertions. Releases 1.0 and 1.1 were frozen at
+`5f9fbdd`, whose last changes packed the two copies of the iteration registers into plain vectors, because
+synthesis named the unpacked arrays differently from the RTL and `signoff`'s register comparison failed on them
+(runs 011 and 014). After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## What is open
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- Flat timing reads the worst setup at SS 10.4 ps below the views (+27.9 against +38.3 ps, run 037), on the
-  input stream's `s_axis_tvalid` into `u_unpack/row[3]`. That is a port path, not a boundary path, and its
-  budget counts from the register nearest the mean clock arrival, which takes the tiles' flops into the mean on
-  flat timing and not on the views. How much of the 10.4 ps that explains was not measured. Sign-off's +38.2 ps
-  meets release 1.1's +30 ps aim, and the flat figure does not.
-- The extracted wires move the clock groups by different amounts, so the spread rests on the ECO's guards and
-  trim: 73.1 ps at SS on the placed wires, 99.7 ps on the extracted wires before the ECO, 88.1 ps after its trim
-  on the views and 84.7 ps on flat timing (run 037). In run 037 the trim made 306 leaf swaps and no unit swap,
-  though its units spanned 489.0 to 548.8 ps at SS, and why no unit could be swapped was not traced.
-- The ECO's register file guard takes each register file alone, so it keeps those that share their clock buffer
-  (six in run 037), and it prints a register file as slowed even where its clock buffers were already RVT and
-  nothing was swapped (run 034).
-- The register files lead by about 20 ps at FF instead of 30 ps, so more of their inputs take hold buffers:
-  10,219 at the clock tree stage against release 1.0's 7,382.
-- Sign-off's mutant check passes at the tile but names two survivors that no test kills and
-  `tb/README.rst` does not explain: a bit of `valid_delay`'s reset value inverted (`rtl/tvsr_tile.sv`, line 130)
-  and `cfg_write` stuck at 1 in a knot's write enable (line 94), in runs 034 and 037.
+- Release 1.2 is not built as a whole yet. Its candidate needs a full build, `runs/signoff.csv` recorded from it
+  at both levels, and then a clean `make signoff` of the commit that carries the file.
+- With the delay lines as words the tree builder put every clock group about 25 ps later than in release 1.1,
+  so the latest sink came at 586.9 ps at SS on the ECO's reading (run 042), past release 1.1's 580 ps aim on
+  flat timing though inside the specification's 600 ps. The cause was not found.
+- The register files lead the ungated registers by 10 to 16 ps at FF in runs 042 and 044 (release 1.1: about
+  20 ps), so their inputs take more hold buffers: 14,815 in run 042's final database against 12,043.
+- The extracted clock wires carry half to four fifths of the capacitance that the clock tree stage's estimate
+  takes for M5, so the spread on the extracted wires differs from the stage's figure (73.1 against 99.7 ps at SS
+  in run 037, record 039). The stage's wire model was not changed.
+- Flat timing against the views (record 040 on run 037's layouts): the worst slacks and every port path agree,
+  but one scan path out of tile 6 differed by 11.73 ps at FF, over the specification's 10 ps. The tile scan
+  outputs now have a buffer beside the pin, which no routed build has checked yet.
+- Sign-off's mutant check reads the RTL without assertions. It names two tile survivors that only the tile's
+  assertions catch (the valid-bit reset and a knot bit behind the configuration gate), and one feeder survivor
+  at the top; `tb/README.rst` gives why no port shows them.
 - The DRC deck runs on a sample of 230 of the top's 1,147 windows, which `signoff` draws by its seed.
 
 ## Using the repository
