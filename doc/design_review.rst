@@ -235,7 +235,7 @@ record 037, by the same rules. Nothing was run for the review.
      - A check on internal state is a further run at the tile or an assertion in the RTL module that it
        watches, stating a property of the specification. Where neither can show a mutant, the argument goes in
        ``tb/README.rst``.
-     - sign-off's mutant check at the tile, ``tb/README.rst``
+     - sign-off's mutant check at the tile, the tile's assertions and a seventh tile run, ``tb/README.rst``
    * - P2
      - The release run's record check holds power, cells, area and wire within 2% of ``runs/signoff.csv``, and
        ``--record`` cannot run with ``--release``. Recording the file from the release run alone leaves 1.1's
@@ -253,7 +253,8 @@ record 037, by the same rules. Nothing was run for the review.
        collect gates shared by the lines, so the top has 25 gates with buffered trees, each a trim unit as
        before. The clock structure counts them, the power figures count the trees behind them, and the spread
        counts their registers.
-     - own clock tree check at SS and FF, power breakdown record
+     - own clock tree check at SS and FF (not yet run on a build of 1.2), records 041 and 042 (25 gates trimmed
+       at the clock tree stage, 78.1 and 51.4 ps of spread after the ECO's trim, delay lines at 3.61 mW)
    * - P4
      - ``flow/flow.mk`` passes ``--release`` only with an empty pending list, so a missed aim listed as a pending
        row would silently drop the release bars and the planted faults. Moving the list to ``tb/pending`` with
@@ -274,4 +275,4 @@ record 037, by the same rules. Nothing was run for the review.
      - minor
      - The sample reaches the tile on the same tick as in 1.1, 24 (k+1) + 1 ticks after the macro read. The
        tick share is taken from the workload run.
-     - the twelve bench runs against the model
+     - the twelve bench runs against the model (``make bench-top`` on commit b9b3599)
