@@ -125,12 +125,11 @@ module tvsr_network #(
     );
 
     // Gather the collected samples
-    always_comb begin
-      for (int j = 0; j < SLOTS - 1; j++) begin
-        first_word[j] = collect[j][k];
-      end
-      first_word[SLOTS-1] = ~entry[k];
+    for (genvar j = 0; j < SLOTS - 1; j++) begin : gen_gather
+      assign first_word[j] = collect[j][k];
     end
+
+    assign first_word[SLOTS-1] = ~entry[k];
 
     // Shift with alternating polarity
     // Every word stores the inverse of the one before it, because the kit's flops have only an
