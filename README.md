@@ -132,7 +132,7 @@ own logic is the main excess over the plan: the feeder's exact filters take abou
 
 ## RTL freeze
 
-Release 1.2's RTL is frozen at commit `ced9650`, after the power changes (delay lines as words, the core copy's
+Release 1.2's RTL is frozen at commit `79cc542`, after the power changes (delay lines as words, the core copy's
 and the tile configuration's clock gates) and the tile's assertions. Releases 1.0 and 1.1 were frozen at
 `5f9fbdd`, whose last changes packed the two copies of the iteration registers into plain vectors, because
 synthesis named the unpacked arrays differently from the RTL and `signoff`'s register comparison failed on them
