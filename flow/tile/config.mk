@@ -33,6 +33,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/tile_post_cts.tcl
 # Hold inside the tile read 4 to 6 ps worse in flat timing than alone, so the tile keeps 5 ps more.
 export HOLD_SLACK_MARGIN = 15
+# The tile keeps 10 ps of setup at SS by sign-off. Repair at no margin left 9.3 ps on rst_n into the valid
+# bits with both clock gates balanced, and at 15 ps sign-off read +36.4 ps (run 045).
+export SETUP_SLACK_MARGIN = 15
 
 # Routing
 # Plain fillers of each flavor, since a gap takes the filler of its neighbors' implant. The decap cells carry
