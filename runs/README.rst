@@ -593,6 +593,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router)
      - 26,787
      - 3,651
+   * - `044 <044_release_1_2_first_whole_build.rst>`_
+     - top, tile
+     - both levels of 27b513f at 8 threads from an empty build; the tile's two gates left its flops 158 to 228 ps apart, so the ECO was stopped after its analysis and the final stage run before the ECO; top by sign-off's power check 54.55 mW without the tiles, about 139.9 mW with their own 10.67 mW
+     - +45.0 (before the ECO, views)
+     - not read
+     - -20.3 (before the ECO, views)
+     - 1.024
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - `045 <045_tile_gates_balanced.rst>`_
+     - tile
+     - tile clock tree stage with both gates on the clock port and balanced (0cbfdbb), from run 044's placement; then setup repair at 15 ps (7d1cd9c): flops 169.7 to 201.0 ps after the pin at SS, 10.66 mW
+     - +36.4
+     - 0
+     - +11.8
+     - as run 044
+     - 0
+     - 0 (router)
+     - 26,681
+     - 3,643
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

@@ -22,13 +22,13 @@ ran on every cycle. The specification's Power section gives each saving with its
 
 | Figure | Limit | Release 1.2 aim | Release 1.1 (run 037) | Main so far |
 |---|---|---|---|---|
-| Top power at the workload | none | 152 mW | 165.8 mW | 146.9 mW (run 042, with 1.1's tile and register file view) |
+| Top power at the workload | none | 152 mW | 165.8 mW | 146.9 mW by sign-off (run 042, with 1.1's tile and register file view); about 139.9 mW (run 044, top by sign-off plus the tiles' own figure) |
 | Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
-| Tile power | none | 11.23 mW | 11.23 mW | 10.67 mW (run 043) |
-| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +11.7, +11.7 ps (run 043) |
+| Tile power | none | 11.23 mW | 11.23 mW | 10.66 mW (run 045) |
+| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +36.4, +11.8 ps (run 045) |
 | Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 78.1, 51.4 ps (run 042) |
 | Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 586.9 ps (run 042) |
-| Hold buffers at the clock tree stage | none | none | 10,219 | 12,732 (run 042) |
+| Hold buffers at the clock tree stage | none | none | 10,219 | 12,732 (run 042), 9,836 (run 044) |
 
 What changed, each change with its reason in its commit:
 
@@ -41,15 +41,17 @@ What changed, each change with its reason in its commit:
   counts the specified 2.0 mW (commit 3cd93e0). Release 1.1 counted 2.15 mW, 2.3 mW more in all.
 - The clock tree stage moves a late gate with no delay buffer of its own up one level, sees every buffer of a
   unit's private chain, and buffers each tile scan output beside its pin. The tile's stage joins both its
-  gates to the clock port and balances them (records 041, 040 and 045).
+  gates to the clock port and balances them, and its setup repair aims at 15 ps (records 041, 040, 044 and
+  045).
 - The ECO's register file guard works per clock net and the trim finds each unit's own buffers, on either side
   of its gate (record 039).
 - Flat timing counts port budgets from sign-off's reference register and compares every tile pin and port
   path (record 040). Release 1.1's 10.4 ps between the views and flat timing came from the reference alone.
 
 Not done yet: a full build of the candidate with every change above, `runs/signoff.csv` recorded from it, and
-the clean `make signoff` of the release. Run 044 builds the candidate of commit 27b513f, but its tile's clock
-tree spans 69 ps (the tile's gates were not yet balanced), so it is a measurement and not the candidate.
+the clean `make signoff` of the release. Run 044 built commit 27b513f as a whole, but its tile's flops spanned
+69 ps, because the tile's two gates were not yet balanced, so it is a measurement and not the candidate. Run 045
+built the balanced tile (commits 0cbfdbb and 7d1cd9c) alone. No top has been built on it yet.
 
 ## Release 1.1
 
@@ -147,8 +149,9 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 - With the delay lines as words the tree builder put every clock group about 25 ps later than in release 1.1,
   so the latest sink came at 586.9 ps at SS on the ECO's reading (run 042), past release 1.1's 580 ps aim on
   flat timing though inside the specification's 600 ps. The cause was not found.
-- The register files lead the ungated registers by 10 to 16 ps at FF in runs 042 and 044 (release 1.1: about
-  20 ps), so their inputs take more hold buffers: 14,815 in run 042's final database against 12,043.
+- In run 042 the register files led the ungated registers by 9.9 ps at FF at the clock tree stage (release
+  1.1: 19.2 ps), and its final database held 14,815 hold buffers against 12,043. With the full private chains
+  run 044 read 20.3 ps and 9,836 hold buffers at that stage, but no build has yet run the ECO on it.
 - The extracted clock wires carry half to four fifths of the capacitance that the clock tree stage's estimate
   takes for M5, so the spread on the extracted wires differs from the stage's figure (73.1 against 99.7 ps at SS
   in run 037, record 039). The stage's wire model was not changed.
