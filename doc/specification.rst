@@ -532,6 +532,12 @@ the mean of each register tree, so the tile's flops straddle T as the top's regi
 each clock pin is placed before the builder runs, so the builder balances the tile through it and the pin sees
 about 21 ps of slew, inside the 60 ps at which the tile is timed (20.6 to 24.0 ps at SS in record 033).
 
+Inside the tile two clock gates hang on the clock pin's net, the pipeline's and the configuration registers',
+beside a free branch of about 20 registers. The configuration gate's tree is a level shallower, so the tile's
+clock tree stage delays that gate until its registers' mean lies within 10 ps of the pipeline registers', and
+takes delay buffers off the free branch only while its registers come late. Run 045's view gives 169.7 to
+201.0 ps at SS, a span of 31 ps against release 1.1's 29 ps.
+
 The register files' lead is stated the same way. The clock tree stage's copy of their view gives ``rclk`` and
 ``wclk`` an insertion delay of 45 ps (``REGISTER_FILE_LEAD``), so the builder clocks them that far ahead of T at
 SS. The lead comes from delay buffers that the register files' branches lack, so it shrinks to about 20 ps at FF.
@@ -652,8 +658,8 @@ from a BUFx4 and a lumped load. The earliest edges come from the bare BUFx4, and
 the load. The driver's own delay at 36 fF, about 75 ps at SS, counts against the tile's 400 ps, so the tile closes its
 input paths that much inside its share.
 
-The clock budget follows from the tile's tree. Its root is a clock gate at the pin, and a slower edge there
-delays the whole tree and the ungated branch against the gated ones. In run 023 the top's leaves reached the tile
+The clock budget follows from the tile's tree. Its roots are two clock gates at the pin, and a slower edge
+there delays the whole tree and the ungated branch against the gated ones. In run 023 the top's leaves reached the tile
 pins with 150 to 190 ps of slew, and a scan hop inside tile 3 lost 15 ps of hold against the tile timed alone.
 The pin's load is 12 fF, which a BUFx12f a few micrometres away drives with a sharp edge. Sign-off of the top
 checks the 60 ps against the views' limit.
