@@ -16,8 +16,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enable
 # Sign-off holds the enable low in functional mode and high in shift mode. The flow reads no mode and leaves
-# the enable free, so that the chains get hold repair, and drops its setup paths, since the enable changes only
-# with the clocks stopped or at the shift rate.
+# the enable free, so that the chains get hold repair, and drops its setup paths, since the enable is static
+# and changes only while both clocks are stopped.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 } else {

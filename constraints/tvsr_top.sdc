@@ -34,7 +34,7 @@ set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 } else {
-  # The enable changes only with the clocks stopped or at the shift rate, and no sign-off mode times its
+  # The enable is static and changes only while both clocks are stopped, and no sign-off mode times its
   # paths, so the flow drops them. Repairing their hold took over 9,000 buffers at the top.
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]

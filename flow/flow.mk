@@ -244,7 +244,11 @@ top-clock-groups:
 	$(call orfs,top,$(TOP_WORK)) run RUN_SCRIPT=$(SCRIPTS)/clock_groups.tcl GROUP_STAGE=$(TRIAGE_STAGE) \
 		GROUP_CORNER=$(TRIAGE_CORNER) CORNERS=$(TRIAGE_CORNER) RUN_LOG_NAME_STEM=clock_groups_$(TRIAGE_STAGE)_$(TRIAGE_CORNER)
 
-top-check: $(TOP_WORK)/done/place
+# The top's placed design against its plan
+# make signoff runs it among the own checks, on the build as it stands, so it names no stage to build first.
+top-check:
+	@for file in $(TOP_WORK)/results/3_place.odb $(TOP_WORK)/plan/plan.json; do \
+		test -s $$file || { echo "check: FAIL ($$file is missing)"; exit 1; }; done
 	openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
 		--odb $(TOP_WORK)/results/3_place.odb --plan $(TOP_WORK)/plan/plan.json --config $(TOP_CONFIG)
 

@@ -115,6 +115,14 @@ needs = ["build/flow_tile/export/layout/final.v", "build/flow_top/export/layout/
 release = true
 
 [[fault]]
+name = "east_tile_turned"
+build = "openroad -python -exit tests/cases/faults/turn_tile.py build/flow_top/results/3_place.odb"
+command = "make top-check"
+says = "check: FAIL"
+needs = ["build/flow_top/results/3_place.odb"]
+release = true
+
+[[fault]]
 name = "tile_channel_widened"
 build = "openroad -python -exit tests/cases/faults/move_tile.py build/flow_top/results/6_final.odb"
 command = "make own-floorplan"

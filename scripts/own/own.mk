@@ -35,7 +35,7 @@ OWN_LIBERTY_fast := $(strip $(call own_liberty,FF) $(OWN_REGISTER_FILE_LIB))
 # Fail with a FAIL line where a file is missing
 own_need = for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
 
-OWN_CHECKS := own-reset own-scan-tile own-scan-top own-clock-tree own-flat-timing own-threshold own-floorplan
+OWN_CHECKS := own-reset own-scan-tile own-scan-top own-clock-tree own-flat-timing own-threshold own-floorplan top-check
 
 .PHONY: own-checks own-export $(OWN_CHECKS)
 $(OWN_CHECKS) own-export: SHELL := /bin/bash
