@@ -97,7 +97,7 @@ same latency as the neighbours that the budgets assume, or shift the budgets by 
    * - APB (on ``pclk``)
      - 2.0 ns both ways
      - 2.5 ns
-   * - scan ports, ``scan_en``
+   * - scan ports (``scan_in``, ``scan_out``)
      - 500 ps
      - 2.5 ns
 
@@ -127,6 +127,8 @@ inverts at each flop. ``make own-checks`` shifts a pattern through every chain o
 (``scripts/own/scan_chains.py``) and reports each chain's length. To shift, hold ``scan_en`` at 1, run both
 clocks at up to 100 MHz, and keep both resets high. The register file wrapper holds both macro enables low
 while ``scan_en`` is 1, so shifting never reads or writes a macro.
+
+``scan_en`` is static and timed in neither mode. Change it only while both clocks are stopped.
 
 
 Supplies and power

@@ -292,17 +292,18 @@ An access completes in its first access cycle, with ``pready`` high, unless it i
 1 or the APB domain is in reset. Reads never wait for a copy.
 
 Configuration takes effect only through a copy into the core. The core makes one after every core reset and at
-the first beat of a Y plane while ``COMMIT`` is 1. To change the configuration, write the registers and then set
-``COMMIT`` at least 200 ns before the next Y plane's first beat is presented. A COMMIT written later may be taken
-one frame later.
+the first beat of a Y plane, once the previous plane has drained, while ``COMMIT`` is 1. To change the
+configuration, write the registers and then set ``COMMIT`` at least 200 ns before the next Y plane's first beat
+is presented. A COMMIT written later may be taken one frame later.
 
 Errors and interrupt
 ~~~~~~~~~~~~~~~~~~~~
 
-Every framing error sets its ``STATUS`` bit a few pclk cycles after the beat. The core passes each kind of error
+Every framing error sets its ``STATUS`` bit within 4 pclk cycles of the beat. The core passes each kind of error
 to the APB side as a pulse of 16 core cycles followed by at least 16 low cycles, and the APB side sets the bit on
-each rising edge. Several errors of one kind within 32 core cycles are therefore recorded as one, and an error
-less than 16 core cycles before a core reset can go unreported. The bits stay set until you write 1 to them.
+each rising edge. An error that comes while a pulse of its kind or its low cycles run is passed on in one further
+pulse after them. An error less than 16 core cycles before a core reset can go unreported, and so can an error
+during an APB reset. The bits stay set until you write 1 to them.
 
 ``irq`` is the OR of ``STATUS[2:0] & IRQ_ENABLE[2:0]``. It is a registered level in the pclk domain and follows
 ``STATUS`` and ``IRQ_ENABLE`` one pclk cycle later.
@@ -351,7 +352,8 @@ Each reset acts on its own domain from the edge where it is asserted. ``s_axis_t
    * - APB access after ``presetn``
      - held with ``pready`` low until the APB domain is out of reset, then completes normally
    * - input beat after ``rst_n``
-     - held with ``s_axis_tready`` low until the core is out of reset and has applied a fresh copy
+     - held with ``s_axis_tready`` low until the core is out of reset and has applied a fresh copy, about 120 clk
+       cycles after ``rst_n`` rises while no APB write is in progress
    * - output after ``rst_n``
      - ``m_axis_tvalid`` stays low until a new plane produces its first quad
    * - APB access after ``rst_n``
@@ -381,7 +383,8 @@ Where requests meet
      - ``advance`` falls early enough that no quad is lost
    * - registers
      - APB write while ``COPY_BUSY`` is 1
-     - the write is held with ``pready`` low until the copy ends. The copy has the value from before the write.
+     - the write is held with ``pready`` low until the copy ends, at most 16 pclk cycles at the rated clocks. The
+       copy has the value from before the write.
    * - registers
      - copy request while a write is in progress
      - the write completes first, then the acknowledge rises. The copy has the new value.

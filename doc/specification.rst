@@ -319,7 +319,9 @@ Stall and drain
 ``advance`` is decided low when the input column that the feeder will read when the decision lands is not yet
 written, or when the output FIFO could not take every quad that may leave tile 7 before a low decision takes
 effect. The input test looks ahead on purpose. A test of the present read address would let a starved feeder
-read a column that was not yet written.
+read a column that was not yet written. The test takes the column as written once row p + 2 holds it, or, where
+row p + 2 lies past the plane, once the plane's last beat is in. A plane of two input rows (H = 4) therefore
+starts only when its input is complete.
 
 Once the feeder has passed the plane's last position, ``advance`` no longer waits for input. The feeder then
 issues empty positions, which read and write nothing, while the network keeps reading the input buffer so that
@@ -338,8 +340,8 @@ Configuration
 The registers live in the APB domain and are copied into the core domain as one bundle. The core never uses them
 directly, so you can rewrite them at any time, and the new values take effect at the next copy.
 
-1. The core raises ``copy_req`` after every core reset, and when the first beat of a Y plane is presented while
-   the synchronized ``CTRL.COMMIT`` is 1.
+1. The core raises ``copy_req`` after every core reset, and, once the previous plane has drained, when the first
+   beat of a Y plane waits while the synchronized ``CTRL.COMMIT`` is 1.
 2. The APB side waits until no write is in progress, raises ``ack`` and clears ``COMMIT``. While ``ack`` stands,
    writes wait and reads complete.
 3. The core captures the bundle into staging registers one cycle after it sees the synchronized ``ack``. It
@@ -384,7 +386,8 @@ Clocks, resets and modes
      - 150 ps, 10 ps
      - ``tvsr_apb``, asynchronous to ``clk``
 
-In the mode ``func`` both clocks run at speed. In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz and each
+In the mode ``func`` both clocks run at speed. In ``func`` both clocks must run, and pclk's period must lie between
+2 and 8 clk periods (5 at the rated clocks). In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz and each
 shifts its own chains. The wrapper holds both macro enables low while ``scan_en`` is 1, so shifting never touches
 a macro.
 
