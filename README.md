@@ -178,8 +178,9 @@ levels. The top's early check reads views of the placed tile, since the top's sy
 black box. A clean clone took 11 to 20 min.
 
 `make signoff` builds every level from the checkout to GDS, including the top's hold and slope ECO on its
-routed database, runs `signoff` at each level and the project's own checks (`make own-checks`), and writes the
-hand-off views into `build/handoff` (`make handoff`: GDS, LEF and netlist of both levels, parasitics at SS, TT
+routed database, runs `signoff` at each level and the project's own checks (`make own-checks`, the top's
+floorplan check `make top-check` on its placed database among them), and writes the hand-off views into
+`build/handoff` (`make handoff`: GDS, LEF and netlist of both levels, parasitics at SS, TT
 and FF, constraints of `func` and `shift` at each corner with every port budget resolved, and the tile's
 Liberty view of each corner). The tile's sign-off runs beside the top's flow. With `signoff/pending` empty,
 `signoff` runs with `--release`, which also plants each of the faults below and checks that its own check
@@ -191,8 +192,8 @@ its faults at sign-off's default of 6 jobs.
 
 Each of the project's own checks has a bad input that makes it fail, kept in `tests/cases/faults` and listed
 as a `[[fault]]` in the sign-off configurations: a scan chain cut in each level's netlist, a tile's clock pin
-cut, the core period halved in the constraints, every cell made SLVT, a tile moved to widen a channel, and
-the reset taken off the output framing registers.
+cut, the core period halved in the constraints, every cell made SLVT, a tile moved to widen a channel, an east
+tile turned to R0 in the top's placed database, and the reset taken off the output framing registers.
 
 | Folder | Contents |
 |---|---|
