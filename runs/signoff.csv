@@ -1,17 +1,17 @@
 name,figure,value
 tvsr_tile,bench_frame_cycles,1.46579e+07
-tvsr_tile,cell_area_um2,3635.74
+tvsr_tile,cell_area_um2,3642.97
 tvsr_tile,core_area_um2,6331.22
 tvsr_tile,die_area_um2,6688.14
 tvsr_tile,excepted_endpoints,0
 tvsr_tile,exceptions,1
-tvsr_tile,hold_slack_ns,0.010423
+tvsr_tile,hold_slack_ns,0.011847
 tvsr_tile,period_ns,1
-tvsr_tile,power_mw,11.2261
-tvsr_tile,setup_slack_ns,0.013253
-tvsr_tile,synth_cells,24596
-tvsr_tile,timed_endpoints,13080
-tvsr_tile,wire_length_um,104966
+tvsr_tile,power_mw,10.662
+tvsr_tile,setup_slack_ns,0.036447
+tvsr_tile,synth_cells,24597
+tvsr_tile,timed_endpoints,13082
+tvsr_tile,wire_length_um,104610
 tvsr_top,bench_frame_cycles,1.46579e+07
 tvsr_top,cell_area_um2,7990.32
 tvsr_top,core_area_um2,111440
