@@ -26,9 +26,9 @@ ran on every cycle. The specification's Power section gives each saving with its
 | Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
 | Tile power | none | 11.23 mW | 11.23 mW | 10.66 mW (run 045) |
 | Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +36.4, +11.8 ps (run 045) |
-| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 78.1, 51.4 ps (run 042) |
-| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 586.9 ps (run 042) |
-| Hold buffers at the clock tree stage | none | none | 10,219 | 12,732 (run 042), 9,836 (run 044) |
+| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 74.0, 59.6 ps (run 046) |
+| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 570.1 ps (run 046) |
+| Hold buffers at the clock tree stage | none | none | 10,219 | 11,764 (run 046) |
 
 What changed, each change with its reason in its commit:
 
@@ -48,10 +48,11 @@ What changed, each change with its reason in its commit:
 - Flat timing counts port budgets from sign-off's reference register and compares every tile pin and port
   path (record 040). Release 1.1's 10.4 ps between the views and flat timing came from the reference alone.
 
-Not done yet: a full build of the candidate with every change above, `runs/signoff.csv` recorded from it, and
-the clean `make signoff` of the release. Run 044 built commit 27b513f as a whole, but its tile's flops spanned
-69 ps, because the tile's two gates were not yet balanced, so it is a measurement and not the candidate. Run 045
-built the balanced tile (commits 0cbfdbb and 7d1cd9c) alone. No top has been built on it yet.
+Run 046 built main (commit 8508bdb) as a whole at 8 threads in a clone beside the locked limits. The tile gave
+SIGNOFF PASS without the release bars and its rows of `runs/signoff.csv` come from that run. On the top, the
+balanced tile and the ECO's trim left the latest sink at 570.1 ps and the spread at 74.0 ps at SS and 59.6 ps
+at FF on the ECO's reading (record 046). Not done yet: the top's rows of `runs/signoff.csv` (still release
+1.1's), and the clean `make signoff` of main, which the record check holds to that file.
 
 ## Release 1.1
 
@@ -144,14 +145,12 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- Release 1.2 is not built as a whole yet. Its candidate needs a full build, `runs/signoff.csv` recorded from it
-  at both levels, and then a clean `make signoff` of the commit that carries the file.
-- With the delay lines as words the tree builder put every clock group about 25 ps later than in release 1.1,
-  so the latest sink came at 586.9 ps at SS on the ECO's reading (run 042), past release 1.1's 580 ps aim on
-  flat timing though inside the specification's 600 ps. The cause was not found.
-- In run 042 the register files led the ungated registers by 9.9 ps at FF at the clock tree stage (release
-  1.1: 19.2 ps), and its final database held 14,815 hold buffers against 12,043. With the full private chains
-  run 044 read 20.3 ps and 9,836 hold buffers at that stage, but no build has yet run the ECO on it.
+- Main is not signed off at the top. Run 046 built it as a whole and recorded the tile's rows of
+  `runs/signoff.csv`; the top's rows are still release 1.1's, so a clean `make signoff` of main needs them
+  recorded from a full build first (record 046).
+- With the delay lines as words the tree builder puts the clock groups later than in release 1.1 on placed
+  wires (latest sink 619.8 ps at SS at the clock tree stage in run 046, 609.3 ps in run 037). The ECO's trim on
+  the extracted wires brought run 046 to 570.1 ps. The cause in the builder was not found.
 - The extracted clock wires carry half to four fifths of the capacitance that the clock tree stage's estimate
   takes for M5, so the spread on the extracted wires differs from the stage's figure (73.1 against 99.7 ps at SS
   in run 037, record 039). The stage's wire model was not changed.
