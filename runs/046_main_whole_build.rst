@@ -67,8 +67,10 @@ wires brought it to 570.1 ps at SS with a spread of 74.0 ps::
     eco: 49 delay buffers added
 
 The clock tree stage added 11,764 hold buffers and global route 2,126, with 0 overflow. Detailed route ended
-with 0 violations after 1 h 18 min. Each of the ECO's two reroutes took about as long again, because the
-router's first iteration met 6,954 violations after the nets were rerouted.
+with 0 violations after 1 h 18 min. The ECO's first reroute took about as long again, because the router's
+first iteration met 6,954 violations after the nets were rerouted, and its second reroute (6,719 after the first
+iteration) was still running when the run was stopped at the end of the session, so the top has no final
+database from this run.
 
 .. list-table::
    :header-rows: 1
@@ -98,5 +100,7 @@ router's first iteration met 6,954 violations after the nets were rerouted.
      - 10.67 mW, +11.7, +11.7 ps
      - 10.66 mW, +36.4, +11.8 ps
 
-Not run at the time of this record: the top's final stage, its sign-off and ``--record``, the own checks on the
-routed layouts and the hand-off views. The clean ``make signoff`` of main with the release bars has not been run.
+Not run: the rest of the top's ECO, its final stage, its sign-off and ``--record``, the own checks on the routed
+layouts and the hand-off views. The clean ``make signoff`` of main with the release bars has not been run. The
+top's ECO with its two reroutes makes the top's flow longer than 4.5 h at 8 threads, so recording the top and a
+clean ``make signoff`` after it need about 12 hours in all.

@@ -615,6 +615,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router)
      - 26,681
      - 3,643
+   * - `046 <046_main_whole_build.rst>`_
+     - tile
+     - main (8508bdb) from an empty build at 8 threads, full sign-off with ``--record``: SIGNOFF PASS, 10.66 mW
+     - +36.4
+     - 0
+     - +11.8
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - 3,643
+   * - `046 <046_main_whole_build.rst>`_
+     - top
+     - ECO's second reroute (stopped there); trim on the extracted wires: latest sink 570.1 ps, spread 74.0/59.6 ps
+     - not recorded
+     - not recorded
+     - +3.81 (ECO's pass 2, before its buffers)
+     - not recorded
+     - 0
+     - 0 (router, before the ECO)
+     - not recorded
+     - not recorded
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is
