@@ -108,15 +108,38 @@ module tvsr_tile (
         end
     end
 
+    // History of the checks below
+    // A simulation with random starting values gives the sampled history of $past random values too, so a check
+    // that reads it at the first clock edges of a run would judge values that no edge sampled. Each check waits
+    // until its clock has given it one edge more than it reads back: three clk edges for the configuration
+    // checks and DEPTH + 2 pipe_clk edges for the valid-bit checks. Only the checks read these counters, so
+    // synthesis removes them.
+    logic [1:0] config_edges = '0;
+    logic [3:0] valid_edges = '0;
+    logic config_history, valid_history;
+
+    always_ff @(posedge clk) begin
+        if (!config_history)
+            config_edges <= config_edges + 2'd1;
+    end
+
+    always_ff @(posedge pipe_clk) begin
+        if (!valid_history)
+            valid_edges <= valid_edges + 4'd1;
+    end
+
+    assign config_history = config_edges == 2'd3;
+    assign valid_history = valid_edges == 4'(DEPTH + 2);
+
     // Check that a register changes only on a write to its address out of reset
     // The registers have no reset, so a write that arrives while rst_n is low must be dropped.
-    assert property (@(posedge clk) step_smooth == $past(step_smooth) || $past(rst_n && cfg_we && cfg_addr == 6'd0, 2));
-    assert property (@(posedge clk) step_fidelity == $past(step_fidelity) || $past(rst_n && cfg_we && cfg_addr == 6'd1, 2));
-    assert property (@(posedge clk) clip == $past(clip) || $past(rst_n && cfg_we && cfg_addr == 6'd2, 2));
-    assert property (@(posedge clk) weight_shift == $past(weight_shift) || $past(rst_n && cfg_we && cfg_addr == 6'd3, 2));
+    assert property (@(posedge clk) !config_history || step_smooth == $past(step_smooth) || $past(rst_n && cfg_we && cfg_addr == 6'd0, 2));
+    assert property (@(posedge clk) !config_history || step_fidelity == $past(step_fidelity) || $past(rst_n && cfg_we && cfg_addr == 6'd1, 2));
+    assert property (@(posedge clk) !config_history || clip == $past(clip) || $past(rst_n && cfg_we && cfg_addr == 6'd2, 2));
+    assert property (@(posedge clk) !config_history || weight_shift == $past(weight_shift) || $past(rst_n && cfg_we && cfg_addr == 6'd3, 2));
 
     for (genvar i = 0; i <= 16; i++) begin : g_knot_check
-        assert property (@(posedge clk) knot[i] == $past(knot[i]) || $past(rst_n && cfg_we && cfg_addr == 6'(16 + i), 2));
+        assert property (@(posedge clk) !config_history || knot[i] == $past(knot[i]) || $past(rst_n && cfg_we && cfg_addr == 6'(16 + i), 2));
     end
 
     // Align fractions to 8 bits
@@ -159,10 +182,10 @@ module tvsr_tile (
 
     // Check that a result repeats a position taken out of reset
     // The reset clears the valid bits, so no result may leave in the DEPTH + 1 ticks after a reset tick.
-    assert property (@(posedge pipe_clk) !wr_valid || $past(ctl_valid, DEPTH + 1));
+    assert property (@(posedge pipe_clk) !valid_history || !wr_valid || $past(ctl_valid, DEPTH + 1));
 
     for (genvar t = 1; t <= DEPTH + 1; t++) begin : g_valid_check
-        assert property (@(posedge pipe_clk) !wr_valid || $past(rst_n, t));
+        assert property (@(posedge pipe_clk) !valid_history || !wr_valid || $past(rst_n, t));
     end
 
     // Hold three column pairs
