@@ -637,6 +637,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router, before the ECO)
      - not recorded
      - not recorded
+   * - `047 <047_main_top_recorded.rst>`_
+     - tile
+     - main (d9eeece) from an empty build at 8 threads, full sign-off with the release bars: SIGNOFF PASS
+     - +36.4
+     - 0
+     - +11.8
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - 3,643
+   * - `047 <047_main_top_recorded.rst>`_
+     - top
+     - GDS after the ECO, full sign-off with ``--record``: SIGNOFF FAIL on gate simulation alone (the tile's checks), 139.8 mW
+     - +12.2
+     - 0
+     - +6.0
+     - not recorded
+     - 0
+     - 0 (router); deck: sampled, stock rules only
+     - not recorded
+     - 8,437
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

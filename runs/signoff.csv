@@ -13,16 +13,16 @@ tvsr_tile,synth_cells,24597
 tvsr_tile,timed_endpoints,13082
 tvsr_tile,wire_length_um,104610
 tvsr_top,bench_frame_cycles,1.46579e+07
-tvsr_top,cell_area_um2,7990.32
+tvsr_top,cell_area_um2,8437.02
 tvsr_top,core_area_um2,111440
 tvsr_top,die_area_um2,112893
 tvsr_top,excepted_endpoints,2568
 tvsr_top,exceptions,12
-tvsr_top,hold_slack_ns,0.006505
+tvsr_top,hold_slack_ns,0.006043
 tvsr_top,max_delays_ns,6
 tvsr_top,period_ns,1
-tvsr_top,power_mw,165.777
-tvsr_top,setup_slack_ns,0.038181
-tvsr_top,synth_cells,32976
-tvsr_top,timed_endpoints,58476
-tvsr_top,wire_length_um,319963
+tvsr_top,power_mw,139.784
+tvsr_top,setup_slack_ns,0.012208
+tvsr_top,synth_cells,34523
+tvsr_top,timed_endpoints,60764
+tvsr_top,wire_length_um,339878

@@ -6,11 +6,11 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-![Top level after routing and the ECO, run 037](runs/tvsr_top_layout.png)
+![Top level after routing and the ECO, run 047](runs/tvsr_top_layout.png)
 
-The picture shows the routed top of run 037 (release 1.1): the eight tiles in two columns, the estimate-buffer
-macros along the field's edges, the input buffer and feeder at the south, and the network's delay lines running
-up the middle to the tiles that they feed.
+The picture shows the routed top of run 047 (main at commit d9eeece): the eight tiles in two columns, the top's
+own logic and its register files in the field between them, the input and output streams at the south, APB on
+the west edge over the lower two tiles and scan on the north edge.
 
 ## Release 1.2, in progress
 
@@ -22,7 +22,8 @@ ran on every cycle. The specification's Power section gives each saving with its
 
 | Figure | Limit | Release 1.2 aim | Release 1.1 (run 037) | Main so far |
 |---|---|---|---|---|
-| Top power at the workload | none | 152 mW | 165.8 mW | 146.9 mW by sign-off (run 042, with 1.1's tile and register file view); about 139.9 mW (run 044, top by sign-off plus the tiles' own figure) |
+| Top power at the workload | none | 152 mW | 165.8 mW | 139.8 mW by sign-off (run 047) |
+| Top setup at SS, hold at FF (sign-off) | 0 ps | none set | +38.2, +6.5 ps | +12.2, +6.0 ps (run 047) |
 | Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
 | Tile power | none | 11.23 mW | 11.23 mW | 10.66 mW (run 045) |
 | Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +36.4, +11.8 ps (run 045) |
@@ -48,11 +49,15 @@ What changed, each change with its reason in its commit:
 - Flat timing counts port budgets from sign-off's reference register and compares every tile pin and port
   path (record 040). Release 1.1's 10.4 ps between the views and flat timing came from the reference alone.
 
-Run 046 built main (commit 8508bdb) as a whole at 8 threads in a clone beside the locked limits. The tile gave
-SIGNOFF PASS without the release bars and its rows of `runs/signoff.csv` come from that run. On the top, the
-balanced tile and the ECO's trim left the latest sink at 570.1 ps and the spread at 74.0 ps at SS and 59.6 ps
-at FF on the ECO's reading (record 046). Not done yet: the top's rows of `runs/signoff.csv` (still release
-1.1's), and the clean `make signoff` of main, which the record check holds to that file.
+Run 047 built main (commit d9eeece) as a whole at 8 threads in a clone beside the locked limits, with the steps
+of `make signoff` run by hand. The tile gave SIGNOFF PASS with the release bars. The top's sign-off with
+`--record` wrote the top's rows of `runs/signoff.csv` and passed every check but gate simulation, where the
+tile's checks failed at the first clock edge on history that no edge had sampled. Commit e6f5f60 makes them wait
+for it, and gate simulation then passed 24 of 24 on run 047's netlists. That change moves the tile's synthesis
+by one cell, so run 047's layouts are not those of main, and main is not signed off until a clean
+`make signoff` of it holds the recorded figures within 2% (record 047). The balanced tile and the ECO's trim
+left the latest sink at 570.1 ps and the spread at 74.0 ps at SS and 59.6 ps at FF on the ECO's reading (runs
+046 and 047).
 
 ## Release 1.1
 
@@ -136,7 +141,9 @@ own logic is the main excess over the plan: the feeder's exact filters take abou
 ## RTL freeze
 
 Release 1.2's RTL is frozen at commit `79cc542`, after the power changes (delay lines as words, the core copy's
-and the tile configuration's clock gates) and the tile's assertions. Releases 1.0 and 1.1 were frozen at
+and the tile configuration's clock gates) and the tile's assertions. After the freeze, commit e6f5f60 made the
+tile's checks wait for their `$past` history, because sign-off's gate simulation failed on them (record 047);
+only the checks read its two counters. Releases 1.0 and 1.1 were frozen at
 `5f9fbdd`, whose last changes packed the two copies of the iteration registers into plain vectors, because
 synthesis named the unpacked arrays differently from the RTL and `signoff`'s register comparison failed on them
 (runs 011 and 014). After the freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -145,9 +152,11 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- Main is not signed off at the top. Run 046 built it as a whole and recorded the tile's rows of
-  `runs/signoff.csv`; the top's rows are still release 1.1's, so a clean `make signoff` of main needs them
-  recorded from a full build first (record 046).
+- Main is not signed off. Run 047 recorded both levels' rows of `runs/signoff.csv` from commit d9eeece, whose
+  top failed sign-off's gate simulation on the tile's checks; commit e6f5f60 mends them and moves the tile's
+  synthesis by one cell. No clean `make signoff` of main has run since (record 047).
+- The top's setup margin at SS by sign-off is +12.2 ps in run 047 (release 1.1: +38.2 ps), on the port path
+  from `scan_in[15]` to a register file write flop's scan input. Its cause was not examined.
 - With the delay lines as words the tree builder puts the clock groups later than in release 1.1 on placed
   wires (latest sink 619.8 ps at SS at the clock tree stage in run 046, 609.3 ps in run 037). The ECO's trim on
   the extracted wires brought run 046 to 570.1 ps. The cause in the builder was not found.
