@@ -96,15 +96,32 @@ holds them within 2%.
 The release run
 ---------------
 
-The release run ran beside the recording one on the same build and RTL. Its checks gave the same verdicts as the
-recording run (gate simulation failed 0 of 24, every other check passed). Its planted faults were still running
-when this record was first committed; the record gives their verdict once the run ends.
+The release run ran beside the recording one on the same build and RTL. It gave the same verdicts (gate
+simulation failed 0 of 24, every other check passed), planted the top's seven faults and caught each, the
+turned east tile among them, and held the figures to the rows that the recording run had just written::
+
+    PASS  faults       7 of 7 items passed, 1082 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL tvsr_top (not signed off): 30 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt
 
 The own checks
 --------------
 
-``make own-checks`` ran on run 047's layouts after the recording sign-off. The reset bench and the tile's scan
-check passed; the rest were still running when this record was first committed.
+``make own-checks`` ran on run 047's layouts after the recording sign-off and passed every check (``PASS own
+checks``): reset bench, scan at both levels, clock tree at both corners, flat timing, threshold share, floorplan
+figures and the top's floorplan check. Flat timing on run 047's layouts::
+
+    clock: latest gen_stage[0].u_tile/g_pixel[1].u_pixel/u_weighted/product[22]$_DFF_P_/CLK at 566.9 ps
+    FIGURE clock_spread_slow_ps 72.1
+    FIGURE clock_spread_fast_ps 59.5
+    FIGURE setup_boundary_slow_difference_ps 5.28
+    FIGURE hold_boundary_slow_difference_ps -3.81
+    FIGURE setup_boundary_fast_difference_ps 3.01
+    FIGURE hold_boundary_fast_difference_ps -2.30
+    FIGURE tile_utilization_percent 57.54
+
+The views and flat timing agree within 5.28 ps on every boundary pin, the first routed build with the tile scan
+output buffers (record 040 had found 11.73 ps on one scan path out of tile 6).
 
 The top's floorplan check passed on the placed top of this run::
 

@@ -163,9 +163,9 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 - The extracted clock wires carry half to four fifths of the capacitance that the clock tree stage's estimate
   takes for M5, so the spread on the extracted wires differs from the stage's figure (73.1 against 99.7 ps at SS
   in run 037, record 039). The stage's wire model was not changed.
-- Flat timing against the views (record 040 on run 037's layouts): the worst slacks and every port path agree,
-  but one scan path out of tile 6 differed by 11.73 ps at FF, over the specification's 10 ps. The tile scan
-  outputs now have a buffer beside the pin, which no routed build has checked yet.
+- Flat timing against the views agrees within 5.28 ps on every boundary pin of run 047's layouts (d9eeece),
+  the first routed build with the tile scan output buffers; record 040 had found 11.73 ps on one scan path out
+  of tile 6 in run 037. Main's own layouts (e6f5f60) have not been checked.
 - Sign-off's mutant check reads the RTL without assertions. It names two tile survivors that only the tile's
   assertions catch (the valid-bit reset and a knot bit behind the configuration gate), and one feeder survivor
   at the top; `tb/README.rst` gives why no port shows them.
