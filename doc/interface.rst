@@ -303,7 +303,8 @@ Every framing error sets its ``STATUS`` bit within 4 pclk cycles of the beat. Th
 to the APB side as a pulse of 16 core cycles followed by at least 16 low cycles, and the APB side sets the bit on
 each rising edge. An error that comes while a pulse of its kind or its low cycles run is passed on in one further
 pulse after them. An error less than 16 core cycles before a core reset can go unreported, and so can an error
-during an APB reset. The bits stay set until you write 1 to them.
+that is still waiting for its further pulse when the core reset comes, or that comes during an APB reset. The
+bits stay set until you write 1 to them.
 
 ``irq`` is the OR of ``STATUS[2:0] & IRQ_ENABLE[2:0]``. It is a registered level in the pclk domain and follows
 ``STATUS`` and ``IRQ_ENABLE`` one pclk cycle later.
@@ -352,8 +353,9 @@ Each reset acts on its own domain from the edge where it is asserted. ``s_axis_t
    * - APB access after ``presetn``
      - held with ``pready`` low until the APB domain is out of reset, then completes normally
    * - input beat after ``rst_n``
-     - held with ``s_axis_tready`` low until the core is out of reset and has applied a fresh copy, about 120 clk
-       cycles after ``rst_n`` rises while no APB write is in progress
+     - held with ``s_axis_tready`` low until the core is out of reset and has applied a fresh copy, about
+       110 + n clk cycles after ``rst_n`` rises for a waiting Y plane of n stripes, while no APB write is in
+       progress
    * - output after ``rst_n``
      - ``m_axis_tvalid`` stays low until a new plane produces its first quad
    * - APB access after ``rst_n``

@@ -319,9 +319,10 @@ Stall and drain
 ``advance`` is decided low when the input column that the feeder will read when the decision lands is not yet
 written, or when the output FIFO could not take every quad that may leave tile 7 before a low decision takes
 effect. The input test looks ahead on purpose. A test of the present read address would let a starved feeder
-read a column that was not yet written. The test takes the column as written once row p + 2 holds it, or, where
-row p + 2 lies past the plane, once the plane's last beat is in. A plane of two input rows (H = 4) therefore
-starts only when its input is complete.
+read a column that was not yet written. The test takes the column as written once row s*H_in + p + 2 of the row
+count holds it, which for a stripe's last two row pairs is a row of the next stripe, or, where that row lies past
+the plane, once the plane's last beat is in. A plane of one stripe and two input rows (W at most 224, H = 4)
+therefore starts only when its input is complete.
 
 Once the feeder has passed the plane's last position, ``advance`` no longer waits for input. The feeder then
 issues empty positions, which read and write nothing, while the network keeps reading the input buffer so that
