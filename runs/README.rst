@@ -659,6 +659,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router); deck: sampled, stock rules only
      - not recorded
      - 8,437
+   * - `048 <048_main_make_signoff.rst>`_
+     - tile
+     - main (599d382), clean ``make signoff`` at 8 threads, sign-off with the release bars: SIGNOFF PASS
+     - +38.1
+     - 0
+     - +11.6
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - 3,635
+   * - `048 <048_main_make_signoff.rst>`_
+     - top
+     - GDS after the ECO, sign-off with the release bars: SIGNOFF FAIL on the record check alone (setup 43.7 ps better than recorded), 139.4 mW
+     - +56.0
+     - 0
+     - +5.6
+     - 1.0229
+     - 0
+     - 0 (router); deck: sampled, stock rules only
+     - not recorded
+     - 8,517
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

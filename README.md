@@ -6,9 +6,9 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-![Top level after routing and the ECO, run 047](runs/tvsr_top_layout.png)
+![Top level after routing and the ECO, run 048](runs/tvsr_top_layout.png)
 
-The picture shows the routed top of run 047 (main at commit d9eeece): the eight tiles in two columns, the top's
+The picture shows the routed top of run 048 (main at commit 599d382): the eight tiles in two columns, the top's
 own logic and its register files in the field between them, the input and output streams at the south, APB on
 the west edge over the lower two tiles and scan on the north edge.
 
@@ -22,14 +22,14 @@ ran on every cycle. The specification's Power section gives each saving with its
 
 | Figure | Limit | Release 1.2 aim | Release 1.1 (run 037) | Main so far |
 |---|---|---|---|---|
-| Top power at the workload | none | 152 mW | 165.8 mW | 139.8 mW by sign-off (run 047) |
-| Top setup at SS, hold at FF (sign-off) | 0 ps | none set | +38.2, +6.5 ps | +12.2, +6.0 ps (run 047) |
+| Top power at the workload | none | 152 mW | 165.8 mW | 139.4 mW by sign-off (run 048) |
+| Top setup at SS, hold at FF (sign-off) | 0 ps | none set | +38.2, +6.5 ps | +56.0, +5.6 ps (run 048) |
 | Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
-| Tile power | none | 11.23 mW | 11.23 mW | 10.66 mW (run 045) |
-| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +36.4, +11.8 ps (run 045) |
-| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 74.0, 59.6 ps (run 046) |
-| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 570.1 ps (run 046) |
-| Hold buffers at the clock tree stage | none | none | 10,219 | 11,764 (run 046) |
+| Tile power | none | 11.23 mW | 11.23 mW | 10.61 mW (run 048) |
+| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +38.1, +11.6 ps (run 048) |
+| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 72.5, 70.9 ps (run 048) |
+| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 559.1 ps (run 048) |
+| Hold buffers at the clock tree stage | none | none | 10,219 | 12,256 (run 048) |
 
 What changed, each change with its reason in its commit:
 
@@ -49,15 +49,12 @@ What changed, each change with its reason in its commit:
 - Flat timing counts port budgets from sign-off's reference register and compares every tile pin and port
   path (record 040). Release 1.1's 10.4 ps between the views and flat timing came from the reference alone.
 
-Run 047 built main (commit d9eeece) as a whole at 8 threads in a clone beside the locked limits, with the steps
-of `make signoff` run by hand. The tile gave SIGNOFF PASS with the release bars. The top's sign-off with
-`--record` wrote the top's rows of `runs/signoff.csv` and passed every check but gate simulation, where the
-tile's checks failed at the first clock edge on history that no edge had sampled. Commit e6f5f60 makes them wait
-for it, and gate simulation then passed 24 of 24 on run 047's netlists. That change moves the tile's synthesis
-by one cell, so run 047's layouts are not those of main, and main is not signed off until a clean
-`make signoff` of it holds the recorded figures within 2% (record 047). The balanced tile and the ECO's trim
-left the latest sink at 570.1 ps and the spread at 74.0 ps at SS and 59.6 ps at FF on the ECO's reading (runs
-046 and 047).
+Run 048 is a clean `make signoff` of main (commit 599d382) at 8 threads in a clone beside the locked limits.
+The tile gave SIGNOFF PASS with the release bars. The top passed every check with the release bars, gate
+simulation and its seven planted faults among them, and failed only the record check, because its setup at SS
+(+56.0 ps) is 43.7 ps better than the figure that run 047 recorded from the layouts of commit d9eeece. A
+`--record` run on run 048's layouts then wrote the top's rows of `runs/signoff.csv` again, so main is not signed
+off until a clean `make signoff` of the commit that holds them passes (record 048).
 
 ## Release 1.1
 
@@ -152,20 +149,23 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- Main is not signed off. Run 047 recorded both levels' rows of `runs/signoff.csv` from commit d9eeece, whose
-  top failed sign-off's gate simulation on the tile's checks; commit e6f5f60 mends them and moves the tile's
-  synthesis by one cell. No clean `make signoff` of main has run since (record 047).
-- The top's setup margin at SS by sign-off is +12.2 ps in run 047 (release 1.1: +38.2 ps), on the port path
-  from `scan_in[15]` to a register file write flop's scan input. Its cause was not examined.
+- Main is not signed off. Run 048's `make signoff` of commit 599d382 failed only the top's record check, since
+  the rows that run 047 recorded from commit d9eeece's layouts put setup at +12.2 ps and run 048 gave +56.0 ps.
+  The top's rows now come from run 048's layouts, and no clean `make signoff` of the commit that holds them has
+  run (record 048).
+- Run 047's top setup of +12.2 ps was a scan input port path, from `scan_in[15]` on the north edge to the scan
+  input of a write flop of estimate buffer 5 in the field, through four buffers and a last wire with a 197 ps
+  slope. In run 048 the worst setup path is the input stream (+56.0 ps). The stitch takes a strip's
+  northernmost flop as its chain's first, so that port path's margin depends on where placement puts it.
 - With the delay lines as words the tree builder puts the clock groups later than in release 1.1 on placed
-  wires (latest sink 619.8 ps at SS at the clock tree stage in run 046, 609.3 ps in run 037). The ECO's trim on
-  the extracted wires brought run 046 to 570.1 ps. The cause in the builder was not found.
+  wires (latest sink 622.6 ps at SS at the clock tree stage in run 048, 609.3 ps in run 037). The ECO's trim on
+  the extracted wires brought run 048 to 559.1 ps. The cause in the builder was not found.
 - The extracted clock wires carry half to four fifths of the capacitance that the clock tree stage's estimate
   takes for M5, so the spread on the extracted wires differs from the stage's figure (73.1 against 99.7 ps at SS
   in run 037, record 039). The stage's wire model was not changed.
-- Flat timing against the views agrees within 5.28 ps on every boundary pin of run 047's layouts (d9eeece),
-  the first routed build with the tile scan output buffers; record 040 had found 11.73 ps on one scan path out
-  of tile 6 in run 037. Main's own layouts (e6f5f60) have not been checked.
+- Flat timing against the views agrees within 5.52 ps on every boundary pin of run 048's layouts (main,
+  599d382), where release 1.1 had 11.73 ps on one scan path out of tile 6 (record 040). Every own check passed
+  on those layouts, the top's floorplan check included (record 048), but they are not yet signed off.
 - Sign-off's mutant check reads the RTL without assertions. It names two tile survivors that only the tile's
   assertions catch (the valid-bit reset and a knot bit behind the configuration gate), and one feeder survivor
   at the top; `tb/README.rst` gives why no port shows them.
