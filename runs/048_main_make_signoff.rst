@@ -98,9 +98,17 @@ at FF is the input stream too, from ``s_axis_tdata[13]`` to ``u_unpack/beat_stor
 The recorded rows
 -----------------
 
-``make signoff`` ended with ``FAIL make signoff: signoff-top`` at 21:06, 5 h 37 min after it started. A
-``signoff run --record`` of the top on run 048's layouts (7 jobs) was started beside the own checks to write the
-top's rows of ``runs/signoff.csv`` from main's own layouts. Its result is not part of this record.
+``make signoff`` ended with ``FAIL make signoff: signoff-top`` at 21:06, 5 h 37 min after it started. Both
+levels' rows of ``runs/signoff.csv`` were then written from run 048's layouts, each in a ``signoff run
+--record`` of its own, so that the file holds main's figures and not those of commit d9eeece. The top's ran beside
+the own checks (7 jobs, 66 min) and the tile's after them (12 jobs, 8 min)::
+
+    SIGNOFF PASS tvsr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tvsr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Their figures equal those of the release runs above. A recording run plants no fault and compares no record, so
+neither is a release verdict. Main is signed off only when a clean ``make signoff`` of the commit that holds
+these rows gives SIGNOFF PASS at both levels.
 
 The own checks
 --------------
@@ -159,5 +167,4 @@ Figures
      - 10.66 mW, +36.4, +11.8 ps
      - 10.61 mW, +38.1, +11.6 ps
 
-Not run: a clean ``make signoff`` of the commit that holds run 048's rows, which main needs before it is signed
-off.
+Not run: a clean ``make signoff`` of the commit that holds run 048's rows.

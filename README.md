@@ -53,8 +53,8 @@ Run 048 is a clean `make signoff` of main (commit 599d382) at 8 threads in a clo
 The tile gave SIGNOFF PASS with the release bars. The top passed every check with the release bars, gate
 simulation and its seven planted faults among them, and failed only the record check, because its setup at SS
 (+56.0 ps) is 43.7 ps better than the figure that run 047 recorded from the layouts of commit d9eeece. A
-`--record` run on run 048's layouts then wrote the top's rows of `runs/signoff.csv` again, so main is not signed
-off until a clean `make signoff` of the commit that holds them passes (record 048).
+`--record` run of each level on run 048's layouts then wrote both levels' rows of `runs/signoff.csv` again, so
+main is not signed off until a clean `make signoff` of the commit that holds them passes (record 048).
 
 ## Release 1.1
 
@@ -151,8 +151,8 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 
 - Main is not signed off. Run 048's `make signoff` of commit 599d382 failed only the top's record check, since
   the rows that run 047 recorded from commit d9eeece's layouts put setup at +12.2 ps and run 048 gave +56.0 ps.
-  The top's rows now come from run 048's layouts, and no clean `make signoff` of the commit that holds them has
-  run (record 048).
+  Both levels' rows now come from run 048's layouts, and no clean `make signoff` of the commit that holds them
+  has run (record 048).
 - Run 047's top setup of +12.2 ps was a scan input port path, from `scan_in[15]` on the north edge to the scan
   input of a write flop of estimate buffer 5 in the field, through four buffers and a last wire with a 197 ps
   slope. In run 048 the worst setup path is the input stream (+56.0 ps). The stitch takes a strip's
