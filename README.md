@@ -27,8 +27,8 @@ ran on every cycle. The specification's Power section gives each saving with its
 | Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
 | Tile power | none | 11.23 mW | 11.23 mW | 10.61 mW (run 048) |
 | Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +38.1, +11.6 ps (run 048) |
-| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 72.5, 70.9 ps (run 048) |
-| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 559.1 ps (run 048) |
+| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 72.5, 70.9 ps (69.9, 67.8 ps flat, run 048) |
+| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 559.1 ps (558.5 ps flat, run 048) |
 | Hold buffers at the clock tree stage | none | none | 10,219 | 12,256 (run 048) |
 
 What changed, each change with its reason in its commit:
