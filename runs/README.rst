@@ -681,6 +681,28 @@ on the tile's timing views and on the register file's typical-only model, so the
      - 0 (router); deck: sampled, stock rules only
      - not recorded
      - 8,517
+   * - `049 <049_main_signed_off.rst>`_
+     - tile
+     - main (55e00f8), clean ``make signoff`` at 8 threads, sign-off with the release bars: SIGNOFF PASS, record 15 of 15
+     - +38.1
+     - 0
+     - +11.6
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - 3,635
+   * - `049 <049_main_signed_off.rst>`_
+     - top
+     - GDS after the ECO, sign-off with the release bars: SIGNOFF PASS, record 16 of 16, 139.4 mW; every own check passes; main signed off
+     - +56.0
+     - 0
+     - +5.6
+     - 1.0229
+     - 0
+     - 0 (router); deck: sampled, stock rules only
+     - not recorded
+     - 8,517
 
 Placement congestion is the placer's final weighted routing congestion (``GPL-1005``), and global route
 overflow the total in the router's final congestion report (``GRT-0096``). Run 007 is

@@ -6,30 +6,30 @@ one 2x2 output quad per cycle of its 1.0 GHz core clock. It is built on ASAP7 as
 which holds eight instances of the hardened refinement tile `tvsr_tile` (`ITERATIONS` = 8) and 18
 `fakeregfile_128x64` macros.
 
-![Top level after routing and the ECO, run 048](runs/tvsr_top_layout.png)
+![Top level after routing and the ECO, run 049](runs/tvsr_top_layout.png)
 
-The picture shows the routed top of run 048 (main at commit 599d382): the eight tiles in two columns, the top's
+The picture shows the routed top of run 049 (main at commit 55e00f8): the eight tiles in two columns, the top's
 own logic and its register files in the field between them, the input and output streams at the south, APB on
 the west edge over the lower two tiles and scan on the north edge.
 
 ## Release 1.2, in progress
 
-Main carries the design of release 1.2, which cuts the top's own power at its cause, but it is not released
-yet. Release 1.1 (commit c2336ee) stays the released version and stays buildable from its commit. Record 038
-split release 1.1's 165.8 mW: the network's delay lines drew 20.9 mW of the top's own 40.0 mW, because each of
-their 8,720 flops was clocked on every tick, and the configuration registers drew about 6.4 mW on clocks that
-ran on every cycle. The specification's Power section gives each saving with its estimate and cost.
+Main carries the design of release 1.2, which cuts the top's own power at its cause. It is signed off (run
+049) but not released yet. Release 1.1 (commit c2336ee) stays the released version and stays buildable from
+its commit. Record 038 split release 1.1's 165.8 mW: the network's delay lines drew 20.9 mW of the top's own
+40.0 mW, because each of their 8,720 flops was clocked on every tick, and the configuration registers drew
+about 6.4 mW on clocks that ran on every cycle. The specification's Power section gives each saving with its estimate and cost.
 
-| Figure | Limit | Release 1.2 aim | Release 1.1 (run 037) | Main so far |
+| Figure | Limit | Release 1.2 aim | Release 1.1 (run 037) | Main (run 049) |
 |---|---|---|---|---|
-| Top power at the workload | none | 152 mW | 165.8 mW | 139.4 mW by sign-off (run 048) |
-| Top setup at SS, hold at FF (sign-off) | 0 ps | none set | +38.2, +6.5 ps | +56.0, +5.6 ps (run 048) |
+| Top power at the workload | none | 152 mW | 165.8 mW | 139.4 mW by sign-off |
+| Top setup at SS, hold at FF (sign-off) | 0 ps | none set | +38.2, +6.5 ps | +56.0, +5.6 ps |
 | Delay lines' own power | none | a third of 1.1's | 20.9 mW | 3.6 mW (run 042) |
-| Tile power | none | 11.23 mW | 11.23 mW | 10.61 mW (run 048) |
-| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +38.1, +11.6 ps (run 048) |
-| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 72.5, 70.9 ps (69.9, 67.8 ps flat, run 048) |
-| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 559.1 ps (558.5 ps flat, run 048) |
-| Hold buffers at the clock tree stage | none | none | 10,219 | 12,256 (run 048) |
+| Tile power | none | 11.23 mW | 11.23 mW | 10.61 mW |
+| Tile setup at SS, hold at FF | 0 ps | +10 ps each | +13.3, +10.4 ps | +38.1, +11.6 ps |
+| Clock spread at SS, FF (ECO's reading on the views) | 100 ps | 90 ps | 88.1, 81.8 ps | 72.5, 70.9 ps (69.9, 67.8 ps flat) |
+| Latest sink at SS (ECO's reading on the views) | 600 ps | 580 ps flat | 563.2 ps (559.3 ps flat) | 559.1 ps (558.5 ps flat) |
+| Hold buffers at the clock tree stage | none | none | 10,219 | 12,256 |
 
 What changed, each change with its reason in its commit:
 
@@ -49,12 +49,10 @@ What changed, each change with its reason in its commit:
 - Flat timing counts port budgets from sign-off's reference register and compares every tile pin and port
   path (record 040). Release 1.1's 10.4 ps between the views and flat timing came from the reference alone.
 
-Run 048 is a clean `make signoff` of main (commit 599d382) at 8 threads in a clone beside the locked limits.
-The tile gave SIGNOFF PASS with the release bars. The top passed every check with the release bars, gate
-simulation and its seven planted faults among them, and failed only the record check, because its setup at SS
-(+56.0 ps) is 43.7 ps better than the figure that run 047 recorded from the layouts of commit d9eeece. A
-`--record` run of each level on run 048's layouts then wrote both levels' rows of `runs/signoff.csv` again, so
-main is not signed off until a clean `make signoff` of the commit that holds them passes (record 048).
+Main is signed off at commit 55e00f8 by run 049, a clean `make signoff` at 8 threads in a clone beside the
+locked limits (record 049). Both levels gave SIGNOFF PASS with the release bars, every planted fault caught
+and every recorded figure held, and every own check passed, the top's floorplan check among them (PASS make
+signoff, 5 h 46 min). The delay lines' own power comes from the breakdown of run 042 and was not measured again.
 
 ## Release 1.1
 
@@ -149,23 +147,18 @@ synthesis named the unpacked arrays differently from the RTL and `signoff`'s reg
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- Main is not signed off. Run 048's `make signoff` of commit 599d382 failed only the top's record check, since
-  the rows that run 047 recorded from commit d9eeece's layouts put setup at +12.2 ps and run 048 gave +56.0 ps.
-  Both levels' rows now come from run 048's layouts, and no clean `make signoff` of the commit that holds them
-  has run (record 048).
 - Run 047's top setup of +12.2 ps was a scan input port path, from `scan_in[15]` on the north edge to the scan
   input of a write flop of estimate buffer 5 in the field, through four buffers and a last wire with a 197 ps
-  slope. In run 048 the worst setup path is the input stream (+56.0 ps). The stitch takes a strip's
+  slope. In runs 048 and 049 the worst setup path is the input stream (+56.0 ps). The stitch takes a strip's
   northernmost flop as its chain's first, so that port path's margin depends on where placement puts it.
 - With the delay lines as words the tree builder puts the clock groups later than in release 1.1 on placed
-  wires (latest sink 622.6 ps at SS at the clock tree stage in run 048, 609.3 ps in run 037). The ECO's trim on
-  the extracted wires brought run 048 to 559.1 ps. The cause in the builder was not found.
+  wires (latest sink 622.6 ps at SS at the clock tree stage in runs 048 and 049, 609.3 ps in run 037). The
+  ECO's trim on the extracted wires brought both to 559.1 ps. The cause in the builder was not found.
 - The extracted clock wires carry half to four fifths of the capacitance that the clock tree stage's estimate
   takes for M5, so the spread on the extracted wires differs from the stage's figure (73.1 against 99.7 ps at SS
   in run 037, record 039). The stage's wire model was not changed.
-- Flat timing against the views agrees within 5.52 ps on every boundary pin of run 048's layouts (main,
-  599d382), where release 1.1 had 11.73 ps on one scan path out of tile 6 (record 040). Every own check passed
-  on those layouts, the top's floorplan check included (record 048), but they are not yet signed off.
+- Flat timing against the views agrees within 5.52 ps on every boundary pin of run 049's layouts, where
+  release 1.1 had 11.73 ps on one scan path out of tile 6 (record 040).
 - Sign-off's mutant check reads the RTL without assertions. It names two tile survivors that only the tile's
   assertions catch (the valid-bit reset and a knot bit behind the configuration gate), and one feeder survivor
   at the top; `tb/README.rst` gives why no port shows them.
